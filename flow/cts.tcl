@@ -83,13 +83,11 @@ foreach entry $sram_pins {
 # Clock pin buffer
 # The tree's roots sit in the middle of the block, and the port's driving
 # cell took 86 ps to reach them over the wire from the pin. A root buffer
-# beside the pin drives that wire instead.
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set pin_box [$clock_pin getBBox]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
+# near the pin drives that wire instead. It stands in the gap between the
+# first M5 straps east of the pin, since right above the pin it left the
+# router no path to the pin (DRT-0255).
 insert_buffer -buffer_cell $clock_root_buffer -net clk -buffer_name clock_pin_buffer -net_name clock_pin_net \
-    -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu + 1.0}]]
+    -location [list $clock_buffer_site_x $clock_buffer_site_y]
 
 repair_clock_nets
 detailed_placement

@@ -50,11 +50,6 @@ foreach instance [$block getInsts] {
 global_route -start_incremental
 restrict_repair_cells
 
-# Port buffers
-# Sign-off wants a buffer between every switching port and the logic, and
-# the stream ports still meet their registers directly. buffer_ports leaves
-# out the clocks and scan_en, which case analysis holds.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 repair_setup_and_hold
 

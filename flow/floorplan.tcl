@@ -163,8 +163,18 @@ proc port_names {patterns} {
 }
 set die_middle [expr {$die_height / 2 - 1.0}]
 set die_quarter [expr {$die_height / 4}]
+# The clk pin's centre goes on an M5 track. Off the track by 12 nm, the
+# router found no access to it (DRT-0255).
+set m5_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_vertical]] getGridX]
+set clock_pin_x [expr {round(($core_left + $clock_pin_offset) * $dbu)}]
+set nearest [lindex $m5_grid 0]
+foreach track $m5_grid {
+    if {abs($track - $clock_pin_x) < abs($nearest - $clock_pin_x)} {
+        set nearest $track
+    }
+}
 place_pin -pin_name clk -layer $pin_layer_vertical -pin_size {0.024 0.084} \
-    -location [list [expr {$core_left + $clock_pin_offset}] 0.042]
+    -location [list [expr {double($nearest) / $dbu}] 0.042]
 set_io_pin_constraint -pin_names [port_names $west_low_pins] -region left:$core_margin-$die_quarter
 set_io_pin_constraint -pin_names [port_names $west_high_pins] -region left:$die_quarter-$die_middle
 set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$core_margin-$die_middle

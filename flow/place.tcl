@@ -20,6 +20,11 @@ set flavour_tag [string map {VT ""} $synth_flavour]
 repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_$flavour_tag/H]
 repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_$flavour_tag/L]
 
+# Port buffers
+# Every switching port gets a buffer between it and the logic. The clocks
+# and scan_en, which case analysis holds, are left out by buffer_ports.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Electrical repair
 # scan_en is held low for timing, which hides its net from repair. It is
 # freed for repair_design alone, so its tree to every SE pin gets buffered.

@@ -96,6 +96,7 @@ set m9_strap_pitch 10.0
 
 # Placement
 set place_density 0.65
+set port_buffer BUFx2_ASAP7_75t_L
 
 # Routing layers
 # M1 is left to the cells' pins and M8 and M9 to the power grid.
@@ -118,6 +119,8 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_clock_pins {clk wclk rclk}
+set clock_buffer_site_x 8.3
+set clock_buffer_site_y 5.5
 set max_insertion_ps 350
 set max_skew_ps 80
 set port_register_window_ps 47
@@ -135,11 +138,6 @@ set route_layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # Detailed routing
 set route_iterations 64
-set clock_buffer_site_x 8.3
-set clock_buffer_site_y 5.5
-
-# ECO
-set port_buffer BUFx2_ASAP7_75t_L
 
 # Finishing
 set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
