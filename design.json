@@ -27,6 +27,7 @@
     "rtl/ulbf_sample_queue.v",
     "rtl/ulbf_sequencer.v",
     "rtl/ulbf_settings_sync.v",
+    "rtl/ulbf_skid_buffer.v",
     "rtl/ulbf_slot_table.v",
     "rtl/ulbf_spatial_dft.v",
     "rtl/ulbf_status.v",

@@ -98,13 +98,13 @@ scan-shift-demo:
 	$(call expect_failure,$(PYTHON_EXE) tests/scan_shift/run.py --netlist $(CHECK_DEMO_DIR)/broken_chain/netlist.v \
 	    --cells $(CHECK_CELLS) --chains $(CHECK_CHAINS) --build $(CHECK_DEMO_DIR)/broken_chain/scan_shift,scan-shift-demo,^FAIL chain 5:)
 
-# The antenna port loses the reset of its skid count, so tready turns X.
+# The stream ports lose the reset of their skid count, so tready turns X.
 reset-x-demo:
 	@mkdir -p $(CHECK_DEMO_DIR)/reset_x
-	sed 's/^            skid_count <= 2.d0;$$/            skid_count <= skid_count;/' rtl/ulbf_antenna_input.v \
-	    > $(CHECK_DEMO_DIR)/reset_x/ulbf_antenna_input.v
-	@! cmp -s rtl/ulbf_antenna_input.v $(CHECK_DEMO_DIR)/reset_x/ulbf_antenna_input.v || { echo "reset-x-demo: the edit found nothing"; exit 2; }
-	$(call expect_failure,tests/reset_x/run.sh $(CHECK_DEMO_DIR)/reset_x $(CHECK_DEMO_DIR)/reset_x/ulbf_antenna_input.v,reset-x-demo,X on antenna_tready)
+	sed 's/^            skid_count <= 2.d0;$$/            skid_count <= skid_count;/' rtl/ulbf_skid_buffer.v \
+	    > $(CHECK_DEMO_DIR)/reset_x/ulbf_skid_buffer.v
+	@! cmp -s rtl/ulbf_skid_buffer.v $(CHECK_DEMO_DIR)/reset_x/ulbf_skid_buffer.v || { echo "reset-x-demo: the edit found nothing"; exit 2; }
+	$(call expect_failure,tests/reset_x/run.sh $(CHECK_DEMO_DIR)/reset_x $(CHECK_DEMO_DIR)/reset_x/ulbf_skid_buffer.v,reset-x-demo,X on antenna_tready)
 
 clock-tree-demo:
 	$(call require_file,$(CHECK_DB))

@@ -39,7 +39,6 @@ module ulbf_antenna_input (
 );
 
     localparam WIDTH = 133;
-    localparam SELECT_COPIES = 7;
     localparam RECORD_WIDTH = 10;
     localparam RECORD_DEPTH = 16;
 
@@ -52,123 +51,22 @@ module ulbf_antenna_input (
         .copies (reset_copy)
     );
 
-    // Port registers
-    reg [127:0] port_data;
-    reg [3:0]   port_user;
-    reg         port_last;
-    reg         port_valid;
-    reg         ready;
-    reg         ready_previous;
-
-    always @(posedge clk) begin
-        port_data <= antenna_tdata;
-        port_user <= antenna_tuser;
-        port_last <= antenna_tlast;
-        port_valid <= antenna_tvalid;
-    end
-
-    assign antenna_tready = ready;
-
-    wire [WIDTH-1:0] port_word = {port_user, port_last, port_data};
-    wire beat_valid = port_valid & ready_previous;
-
-    // Skid buffer state
-    reg [1:0] skid_count;
-    reg       skid_write_pointer;
-    reg       skid_read_pointer;
-    wire      skid_empty = (skid_count == 2'd0);
-
-    wire head_valid = beat_valid | ~skid_empty;
+    // Port registers and skid buffer
+    wire [WIDTH-1:0] head;
+    wire head_valid;
     wire take;
 
-    wire skid_store = beat_valid & ~(skid_empty & take);
-    wire skid_release = take & ~skid_empty;
-
-    reg [1:0] skid_count_next;
-
-    always @(*) begin
-        skid_count_next = skid_count;
-        if (skid_store & ~skid_release)
-            skid_count_next = skid_count + 2'd1;
-        if (skid_release & ~skid_store)
-            skid_count_next = skid_count - 2'd1;
-    end
-
-    wire skid_read_pointer_next = skid_read_pointer ^ skid_release;
-
-    always @(posedge clk) begin
-        if (reset_copy[0]) begin
-            skid_count <= 2'd0;
-            skid_write_pointer <= 1'b0;
-            skid_read_pointer <= 1'b0;
-            ready <= 1'b0;
-            ready_previous <= 1'b0;
-        end else begin
-            skid_count <= skid_count_next;
-            skid_write_pointer <= skid_write_pointer ^ skid_store;
-            skid_read_pointer <= skid_read_pointer_next;
-            ready <= (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~ready);
-            ready_previous <= ready;
-        end
-    end
-
-    // Skid entries
-    // Every accepted beat is written into the entry under the write pointer,
-    // so the gate enables come from registers only. The pointer moves on only
-    // when the beat is kept.
-    wire entry_clock_0;
-    wire entry_clock_1;
-    reg [WIDTH-1:0] skid_entry_0;
-    reg [WIDTH-1:0] skid_entry_1;
-
-    ulbf_clock_gate entry_gate_0 (
-        .clk       (clk),
-        .enable    (beat_valid & ~skid_write_pointer),
-        .reset     (reset_copy[0]),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clock_0)
+    ulbf_skid_buffer #(.WIDTH(WIDTH)) skid (
+        .clk        (clk),
+        .reset      (reset_copy[0]),
+        .scan_en    (scan_en),
+        .in_word    ({antenna_tuser, antenna_tlast, antenna_tdata}),
+        .in_valid   (antenna_tvalid),
+        .in_ready   (antenna_tready),
+        .head       (head),
+        .head_valid (head_valid),
+        .take       (take)
     );
-
-    ulbf_clock_gate entry_gate_1 (
-        .clk       (clk),
-        .enable    (beat_valid & skid_write_pointer),
-        .reset     (reset_copy[0]),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clock_1)
-    );
-
-    always @(posedge entry_clock_0)
-        skid_entry_0 <= port_word;
-
-    always @(posedge entry_clock_1)
-        skid_entry_1 <= port_word;
-
-    // Head select copies
-    wire [SELECT_COPIES-1:0] empty_select;
-    wire [SELECT_COPIES-1:0] pointer_select;
-
-    ulbf_replica #(.WIDTH(1), .COPIES(SELECT_COPIES)) empty_replica (
-        .clk    (clk),
-        .value  ((skid_count_next == 2'd0) | reset_copy[1]),
-        .copies (empty_select)
-    );
-
-    ulbf_replica #(.WIDTH(1), .COPIES(SELECT_COPIES)) pointer_replica (
-        .clk    (clk),
-        .value  (skid_read_pointer_next & ~reset_copy[1]),
-        .copies (pointer_select)
-    );
-
-    // Head of the stream
-    wire [WIDTH-1:0] head;
-
-    genvar bit_index;
-    generate
-        for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin : head_mux
-            wire stored = pointer_select[bit_index % SELECT_COPIES] ? skid_entry_1[bit_index] : skid_entry_0[bit_index];
-            assign head[bit_index] = empty_select[bit_index % SELECT_COPIES] ? port_word[bit_index] : stored;
-        end
-    endgenerate
 
     wire [127:0] head_data = head[127:0];
     wire         head_last = head[128];
@@ -197,7 +95,7 @@ module ulbf_antenna_input (
     wire other_half_free = half_available[~current_half];
 
     always @(posedge clk) begin
-        if (reset_copy[2]) begin
+        if (reset_copy[1]) begin
             half_taken <= 2'b00;
         end else begin
             if (row_write & ~current_half)
