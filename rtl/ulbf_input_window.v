@@ -33,7 +33,7 @@ module ulbf_input_window (
     localparam FREE = 2'd0;
     localparam FILLING = 2'd1;
     localparam CLOSED = 2'd2;
-    localparam SELECT_COPIES = 6;
+    localparam SELECT_COPIES = 8;
 
     // Local reset tree
     wire [1:0] reset_copy;
@@ -202,7 +202,6 @@ module ulbf_input_window (
     // Read tracking
     reg read_even_sampled;
     reg read_odd_sampled;
-    reg read_half_sampled;
     reg read_even_ready;
     reg read_odd_ready;
 
@@ -220,15 +219,30 @@ module ulbf_input_window (
         end
     end
 
-    always @(posedge clk)
-        read_half_sampled <= read_half;
+    // Half select copies
+    // Both polarities of the half are registered, so that every copy drives
+    // one cell input for each of the 16 bits it steers. The sampled half has
+    // one copy for each polarity's replicas.
+    wire [1:0]                 read_half_sampled;
+    wire [2*SELECT_COPIES-1:0] from_a;
+    wire [2*SELECT_COPIES-1:0] from_b;
 
-    wire [2*SELECT_COPIES-1:0] half_select;
-
-    ulbf_replica #(.WIDTH(1), .COPIES(2*SELECT_COPIES)) half_replica (
+    ulbf_replica #(.WIDTH(1), .COPIES(2)) half_sample (
         .clk    (clk),
-        .value  (read_half_sampled),
-        .copies (half_select)
+        .value  (read_half),
+        .copies (read_half_sampled)
+    );
+
+    ulbf_replica #(.WIDTH(1), .COPIES(2*SELECT_COPIES)) half_a_replica (
+        .clk    (clk),
+        .value  (~read_half_sampled[0]),
+        .copies (from_a)
+    );
+
+    ulbf_replica #(.WIDTH(1), .COPIES(2*SELECT_COPIES)) half_b_replica (
+        .clk    (clk),
+        .value  (read_half_sampled[1]),
+        .copies (from_b)
     );
 
     // Read data capture
@@ -257,8 +271,11 @@ module ulbf_input_window (
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 128; bit_index = bit_index + 1) begin : read_mux
-            assign selected_even[bit_index] = half_select[bit_index % SELECT_COPIES] ? data_b0[bit_index] : data_a0[bit_index];
-            assign selected_odd[bit_index] = half_select[SELECT_COPIES + bit_index % SELECT_COPIES] ? data_b1[bit_index] : data_a1[bit_index];
+            localparam EVEN = bit_index % SELECT_COPIES;
+            localparam ODD = SELECT_COPIES + bit_index % SELECT_COPIES;
+
+            assign selected_even[bit_index] = (from_a[EVEN] & data_a0[bit_index]) | (from_b[EVEN] & data_b0[bit_index]);
+            assign selected_odd[bit_index] = (from_a[ODD] & data_a1[bit_index]) | (from_b[ODD] & data_b1[bit_index]);
         end
     endgenerate
 
