@@ -74,7 +74,7 @@ module ulbf_ring_node (
 
     reg       acting;
     reg       acting_write;
-    reg [7:0] acting_address;
+    reg [5:0] acting_select;
 
     always @(posedge ring_clk) begin
         if (reset_copy[1])
@@ -83,10 +83,16 @@ module ulbf_ring_node (
             acting <= act;
     end
 
+    // The address is decoded as it is taken, one flag for each register:
+    // the shift at 0x00 and the five counts at 0x10 to 0x14. A flag then
+    // steers one cell input per bit of the read value.
+    wire [7:0] address = middle_data[7:0];
+
     always @(posedge ring_clk) begin
         if (act) begin
             acting_write <= middle_data[10];
-            acting_address <= middle_data[7:0];
+            acting_select <= {address == 8'h14, address == 8'h13, address == 8'h12,
+                              address == 8'h11, address == 8'h10, address == 8'h00};
         end
     end
 
@@ -100,7 +106,7 @@ module ulbf_ring_node (
     always @(posedge ring_clk) begin
         if (reset_copy[1])
             shift <= 3'd0;
-        else if (acting & acting_write & (acting_address == 8'h00))
+        else if (acting & acting_write & acting_select[0])
             shift <= middle_data[2:0];
     end
 
@@ -144,19 +150,13 @@ module ulbf_ring_node (
         else
             prb_count <= status[79:64];
 
-    reg [15:0] read_value;
-
-    always @(*) begin
-        case (acting_address)
-            8'h00:   read_value = {13'd0, shift};
-            8'h10:   read_value = mismatch_count;
-            8'h11:   read_value = symbol_drop_count;
-            8'h12:   read_value = malformed_count;
-            8'h13:   read_value = short_prb_count;
-            8'h14:   read_value = prb_count;
-            default: read_value = 16'd0;
-        endcase
-    end
+    // Any other address reads 0
+    wire [15:0] read_value = ({16{acting_select[0]}} & {13'd0, shift})
+                           | ({16{acting_select[1]}} & mismatch_count)
+                           | ({16{acting_select[2]}} & symbol_drop_count)
+                           | ({16{acting_select[3]}} & malformed_count)
+                           | ({16{acting_select[4]}} & short_prb_count)
+                           | ({16{acting_select[5]}} & prb_count);
 
     // Output word
     always @(posedge ring_clk) begin
