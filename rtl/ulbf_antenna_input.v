@@ -19,7 +19,7 @@ module ulbf_antenna_input (
     input  wire [1:0]   half_free,
 
     output reg          write_valid,
-    output reg          write_half,
+    output wire         write_half,
     output reg          write_odd,
     output reg  [7:0]   write_address,
     output reg  [127:0] write_data,
@@ -175,8 +175,19 @@ module ulbf_antenna_input (
     always @(posedge clk)
         half_close_count <= idle_close ? {1'b0, slot} : {1'b0, slot} + 4'd1;
 
+    // The window and the record queue each take their own register of the
+    // current half. Synthesis would merge two plain registers of it into one.
+    wire [1:0] half_copies;
+
+    ulbf_replica #(.WIDTH(1), .COPIES(2)) half_register (
+        .clk    (clk),
+        .value  (current_half),
+        .copies (half_copies)
+    );
+
+    assign write_half = half_copies[0];
+
     always @(posedge clk) begin
-        write_half <= current_half;
         write_odd <= beat[0];
         write_address <= address;
         write_data <= head_data;
@@ -187,7 +198,8 @@ module ulbf_antenna_input (
     // PRB is in the window, which holds 16 PRBs. Records are pushed from
     // registers, one cycle after their last row.
     reg                    record_push;
-    reg [RECORD_WIDTH-1:0] record_new;
+    reg [RECORD_WIDTH-2:0] record_fields;
+    wire [RECORD_WIDTH-1:0] record_new = {half_copies[1], record_fields};
 
     always @(posedge clk) begin
         if (reset_copy[3])
@@ -197,7 +209,7 @@ module ulbf_antenna_input (
     end
 
     always @(posedge clk)
-        record_new <= {current_half, slot, (beat == 6'd0) ? head_user : prb_symbol, head_last, head_last & (beat != 6'd47)};
+        record_fields <= {slot, (beat == 6'd0) ? head_user : prb_symbol, head_last, head_last & (beat != 6'd47)};
 
     reg  [4:0] record_count;
     reg  [4:0] record_count_next;
