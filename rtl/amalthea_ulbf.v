@@ -30,10 +30,11 @@ module amalthea_ulbf #(
 );
 
     // Compute reset tree
-    // Each unit gets its own copy and builds its own local copies from it, so
-    // every register of the front end sees the reset at the same cycle.
+    // Each unit gets its own copy, the output reorder two, and builds its own
+    // local copies from it, so every register of the front end sees the
+    // reset at the same cycle.
     wire       compute_reset_root;
-    wire [7:0] compute_reset;
+    wire [8:0] compute_reset;
 
     ulbf_reset_sync compute_reset_sync (
         .clk     (clk),
@@ -41,7 +42,7 @@ module amalthea_ulbf #(
         .reset   (compute_reset_root)
     );
 
-    ulbf_replica #(.WIDTH(1), .COPIES(8)) compute_reset_tree (
+    ulbf_replica #(.WIDTH(1), .COPIES(9)) compute_reset_tree (
         .clk    (clk),
         .value  (compute_reset_root),
         .copies (compute_reset)
@@ -273,6 +274,7 @@ module amalthea_ulbf #(
     ulbf_output_reorder output_reorder (
         .clk             (clk),
         .reset           (compute_reset[7]),
+        .lane_reset      (compute_reset[8]),
         .scan_en         (scan_en),
         .write_enable    (write_enable),
         .write_address   (output_write_address),

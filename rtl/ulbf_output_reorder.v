@@ -6,6 +6,7 @@
 module ulbf_output_reorder (
     input  wire          clk,
     input  wire          reset,
+    input  wire          lane_reset,
     input  wire          scan_en,
 
     input  wire [3:0]    write_enable,
@@ -51,7 +52,7 @@ module ulbf_output_reorder (
         .slot_free       (slot_free)
     );
 
-    // Read lanes
+    // Read lanes, on their own copy of the compute reset
     wire         pop;
     wire [3:0]   ram_enable;
     wire [3:0]   ram_write;
@@ -70,7 +71,7 @@ module ulbf_output_reorder (
         .DEPTH (DEPTH)
     ) lane_0 (
         .clk             (clk),
-        .reset           (reset),
+        .reset           (lane_reset),
         .scan_en         (scan_en),
         .write_enable    (write_enable[0]),
         .write_address   (write_address[7:0]),
@@ -96,7 +97,7 @@ module ulbf_output_reorder (
         .DEPTH (DEPTH)
     ) lane_1 (
         .clk             (clk),
-        .reset           (reset),
+        .reset           (lane_reset),
         .scan_en         (scan_en),
         .write_enable    (write_enable[1]),
         .write_address   (write_address[15:8]),
@@ -122,7 +123,7 @@ module ulbf_output_reorder (
         .DEPTH (DEPTH)
     ) lane_2 (
         .clk             (clk),
-        .reset           (reset),
+        .reset           (lane_reset),
         .scan_en         (scan_en),
         .write_enable    (write_enable[2]),
         .write_address   (write_address[23:16]),
@@ -148,7 +149,7 @@ module ulbf_output_reorder (
         .DEPTH (DEPTH)
     ) lane_3 (
         .clk             (clk),
-        .reset           (reset),
+        .reset           (lane_reset),
         .scan_en         (scan_en),
         .write_enable    (write_enable[3]),
         .write_address   (write_address[31:24]),

@@ -83,12 +83,19 @@ module ulbf_read_lane #(
     wire [5:0] read_row = slot_base + {4'd0, part};
     wire [7:0] read_address = {read_row, layer[3:2]};
 
-    // Cursor through the beats
+    // Cursor through the beats. Two reset copies share the one-hot slot.
     always @(posedge clk) begin
         if (local_reset[0])
-            slot <= 21'd1;
+            slot[10:0] <= 11'd1;
         else if (issue & prb_end)
-            slot <= {slot[19:0], slot[20]};
+            slot[10:0] <= {slot[9:0], slot[20]};
+    end
+
+    always @(posedge clk) begin
+        if (local_reset[2])
+            slot[20:11] <= 10'd0;
+        else if (issue & prb_end)
+            slot[20:11] <= slot[19:10];
     end
 
     always @(posedge clk) begin

@@ -19,14 +19,15 @@ module ulbf_slot_table (
     output reg         slot_free
 );
 
-    // Local reset copies
+    // Local reset copies, one for the completion and release logic and one
+    // for each seven records
     // Every replica below has keep on its always block, because keep on the
     // register alone does not stop synthesis from merging equal flops.
-    wire [2:0] local_reset;
+    wire [3:0] local_reset;
 
     genvar copy;
     generate
-        for (copy = 0; copy < 3; copy = copy + 1) begin : reset_copy
+        for (copy = 0; copy < 4; copy = copy + 1) begin : reset_copy
             reg stage;
 
             (* keep *)
@@ -38,9 +39,7 @@ module ulbf_slot_table (
     endgenerate
 
     // Completion register
-    reg       done_valid;
-    reg [3:0] done_last_layer;
-    reg [3:0] done_symbol;
+    reg done_valid;
 
     always @(posedge clk) begin
         if (local_reset[0])
@@ -49,28 +48,24 @@ module ulbf_slot_table (
             done_valid <= prb_done_valid;
     end
 
-    always @(posedge clk) begin
-        done_last_layer <= prb_done_layers[3:0] - 4'd1;
-        done_symbol <= prb_done_symbol;
-    end
-
-    // Two copies of the slot number share the 21 decoders.
-    wire [9:0] done_slot_copies;
+    // Two copies of the slot number, last layer and symbol, one for records
+    // 0 to 10 and one for records 11 to 20
+    wire [25:0] done_copies;
 
     generate
-        for (copy = 0; copy < 2; copy = copy + 1) begin : slot_copy
-            reg [4:0] stage;
+        for (copy = 0; copy < 2; copy = copy + 1) begin : done_copy
+            reg [12:0] stage;
 
             (* keep *)
             always @(posedge clk)
-                stage <= prb_done_slot;
+                stage <= {prb_done_symbol, prb_done_layers[3:0] - 4'd1, prb_done_slot};
 
-            assign done_slot_copies[5*copy +: 5] = stage;
+            assign done_copies[13*copy +: 13] = stage;
         end
     endgenerate
 
-    // Release of the oldest slot
-    reg  [20:0] oldest_slot;
+    // Release of the oldest slot, marked one-hot in the records
+    wire [20:0] oldest_slot;
     wire [11:0] finished_counts;
     wire        releasing = (finished_counts[2:0] != 3'd0)
                           & (finished_counts[5:3] != 3'd0)
@@ -94,13 +89,6 @@ module ulbf_slot_table (
     endgenerate
 
     always @(posedge clk) begin
-        if (local_reset[1])
-            oldest_slot <= 21'd1;
-        else if (releasing)
-            oldest_slot <= {oldest_slot[19:0], oldest_slot[20]};
-    end
-
-    always @(posedge clk) begin
         if (local_reset[0])
             slot_free <= 1'b0;
         else
@@ -111,27 +99,38 @@ module ulbf_slot_table (
     genvar index;
     generate
         for (index = 0; index < 21; index = index + 1) begin : record
-            wire [4:0] written_slot = (index < 11) ? done_slot_copies[4:0] : done_slot_copies[9:5];
-            wire       write = done_valid & (written_slot == index);
-            reg        ready;
-            reg  [3:0] last_layer;
-            reg  [3:0] symbol;
+            wire [12:0] done = done_copies[13*(index / 11) +: 13];
+            wire        write = done_valid & (done[4:0] == index);
+            wire        record_reset = local_reset[1 + index / 7];
+            reg         oldest;
+            reg         ready;
+            reg  [3:0]  last_layer;
+            reg  [3:0]  symbol;
 
             always @(posedge clk) begin
-                if (local_reset[2])
+                if (record_reset)
+                    oldest <= (index == 0);
+                else if (releasing)
+                    oldest <= oldest_slot[(index + 20) % 21];
+            end
+
+            always @(posedge clk) begin
+                if (record_reset)
                     ready <= 1'b0;
                 else if (write)
                     ready <= 1'b1;
-                else if (releasing & oldest_slot[index])
+                else if (releasing & oldest)
                     ready <= 1'b0;
             end
 
             always @(posedge clk) begin
                 if (write) begin
-                    last_layer <= done_last_layer;
-                    symbol <= done_symbol;
+                    last_layer <= done[8:5];
+                    symbol <= done[12:9];
                 end
             end
+
+            assign oldest_slot[index] = oldest;
 
             assign slot_ready[index] = ready;
             assign slot_last_layer[4*index +: 4] = last_layer;
