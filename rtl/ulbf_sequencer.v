@@ -51,9 +51,9 @@ module ulbf_sequencer (
 );
 
     // Local reset tree
-    wire [2:0] reset_copy;
+    wire [3:0] reset_copy;
 
-    ulbf_replica #(.WIDTH(1), .COPIES(3)) reset_tree (
+    ulbf_replica #(.WIDTH(1), .COPIES(4)) reset_tree (
         .clk    (clk),
         .value  (reset),
         .copies (reset_copy)
@@ -229,17 +229,14 @@ module ulbf_sequencer (
     wire resolved_b = closed_b & (popped_b == count_b);
     wire release_now = release_pointer ? (resolved_b & (pending_b == 4'd0)) : (resolved_a & (pending_a == 4'd0));
 
+    // Half A with the release pointer, and half B, on two reset copies
     always @(posedge clk) begin
         if (reset_copy[2]) begin
             release_pointer <= 1'b0;
             pending_a <= 4'd0;
-            pending_b <= 4'd0;
             closed_a <= 1'b0;
-            closed_b <= 1'b0;
             count_a <= 4'd0;
-            count_b <= 4'd0;
             popped_a <= 4'd0;
-            popped_b <= 4'd0;
             release_valid <= 1'b0;
             release_half <= 1'b0;
         end else begin
@@ -248,17 +245,36 @@ module ulbf_sequencer (
             else if (job_read_done & ~release_pointer & ~(action_start & ~record_half))
                 pending_a <= pending_a - 4'd1;
 
-            if (action_start & record_half & ~(job_read_done & release_pointer))
-                pending_b <= pending_b + 4'd1;
-            else if (job_read_done & release_pointer & ~(action_start & record_half))
-                pending_b <= pending_b - 4'd1;
-
             if (close_valid & ~close_half) begin
                 closed_a <= 1'b1;
                 count_a <= close_count;
             end else if (release_now & ~release_pointer) begin
                 closed_a <= 1'b0;
             end
+
+            if (release_now & ~release_pointer)
+                popped_a <= 4'd0;
+            else if (record_pop & ~record_half)
+                popped_a <= popped_a + 4'd1;
+
+            release_valid <= release_now;
+            release_half <= release_pointer;
+            if (release_now)
+                release_pointer <= ~release_pointer;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_copy[3]) begin
+            pending_b <= 4'd0;
+            closed_b <= 1'b0;
+            count_b <= 4'd0;
+            popped_b <= 4'd0;
+        end else begin
+            if (action_start & record_half & ~(job_read_done & release_pointer))
+                pending_b <= pending_b + 4'd1;
+            else if (job_read_done & release_pointer & ~(action_start & record_half))
+                pending_b <= pending_b - 4'd1;
 
             if (close_valid & close_half) begin
                 closed_b <= 1'b1;
@@ -267,20 +283,10 @@ module ulbf_sequencer (
                 closed_b <= 1'b0;
             end
 
-            if (release_now & ~release_pointer)
-                popped_a <= 4'd0;
-            else if (record_pop & ~record_half)
-                popped_a <= popped_a + 4'd1;
-
             if (release_now & release_pointer)
                 popped_b <= 4'd0;
             else if (record_pop & record_half)
                 popped_b <= popped_b + 4'd1;
-
-            release_valid <= release_now;
-            release_half <= release_pointer;
-            if (release_now)
-                release_pointer <= ~release_pointer;
         end
     end
 
