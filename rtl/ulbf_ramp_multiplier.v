@@ -34,10 +34,10 @@ module ulbf_ramp_multiplier (
     // The rotation index comes a cycle ahead of the element, so the signs
     // are ready when it arrives. {sign S, sign C} has one copy for re and
     // one for im, so each bit drives 16 sign flips, and the index itself has
-    // two copies for the magnitudes and one for the corrections.
+    // two copies for the magnitudes and one for each correction table.
     wire [7:0]  early = coefficient(rotation);
     wire [3:0]  signs;
-    wire [11:0] arrival_rotation;
+    wire [15:0] arrival_rotation;
 
     ulbf_replica #(.WIDTH(2), .COPIES(2)) sign_copies (
         .clk    (clk),
@@ -45,7 +45,7 @@ module ulbf_ramp_multiplier (
         .copies (signs)
     );
 
-    ulbf_replica #(.WIDTH(4), .COPIES(3)) rotation_copies (
+    ulbf_replica #(.WIDTH(4), .COPIES(4)) rotation_copies (
         .clk    (clk),
         .value  (rotation),
         .copies (arrival_rotation)
@@ -115,20 +115,25 @@ module ulbf_ramp_multiplier (
     wire [134:0] im_cosine_rows = part_rows[404:270];
     wire [134:0] im_sine_rows = part_rows[539:405];
 
-    // Correction rows plus the rounding half, a 16-entry table of k. We
-    // decode k to one-hot through kept two-bit predecodes and pick the entry
-    // with AND-OR. Left to synthesis as a function of four bits, the table
-    // loads each rotation bit far over 23.
-    (* keep *) wire [3:0] low_select = 4'd1 << arrival_rotation[9:8];
-    (* keep *) wire [3:0] high_select = 4'd1 << arrival_rotation[11:10];
-    wire [15:0] correction_select;
+    // Correction rows plus the rounding half, a 16-entry table of k for re
+    // and one for im, each from its own copy of k. We decode k to one-hot
+    // through kept two-bit predecodes and pick the entry with AND-OR. Left to
+    // synthesis as a function of four bits, the table loads each rotation bit
+    // far over 23.
+    wire [31:0] correction_select;
 
+    genvar table_index;
     genvar quarter;
     genvar position;
     generate
-        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : selects
-            for (position = 0; position < 4; position = position + 1) begin : positions
-                assign correction_select[4*quarter + position] = high_select[quarter] && low_select[position];
+        for (table_index = 0; table_index < 2; table_index = table_index + 1) begin : selects
+            (* keep *) wire [3:0] low_select = 4'd1 << arrival_rotation[8 + 4*table_index +: 2];
+            (* keep *) wire [3:0] high_select = 4'd1 << arrival_rotation[10 + 4*table_index +: 2];
+
+            for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : quarters
+                for (position = 0; position < 4; position = position + 1) begin : positions
+                    assign correction_select[16*table_index + 4*quarter + position] = high_select[quarter] && low_select[position];
+                end
             end
         end
     endgenerate
@@ -163,7 +168,7 @@ module ulbf_ramp_multiplier (
             );
 
             assign table_re[27*entry +: 27] = {27{correction_select[entry]}} & (27'd512 + cosine_ones + re_sine_ones);
-            assign table_im[27*entry +: 27] = {27{correction_select[entry]}} & (27'd512 + cosine_ones + im_sine_ones);
+            assign table_im[27*entry +: 27] = {27{correction_select[16 + entry]}} & (27'd512 + cosine_ones + im_sine_ones);
         end
     endgenerate
 
