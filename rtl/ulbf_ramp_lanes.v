@@ -3,7 +3,9 @@
 // the part of a row that does not fit waits in the remainder register for
 // the next group. Products are written straight into two row buffers, one
 // per row parity, and a row goes to the DFT once its last column is in. At
-// LANES = 4 a group is one row and both gearboxes reduce to wires.
+// LANES = 4 a group is one row and both gearboxes reduce to wires. Each row
+// goes out twice, as the DFT's beams 0 and 2 and its beams 1 and 3 each take
+// their own register copy at LANES = 4.
 module ulbf_ramp_lanes #(
     parameter LANES = 4,
     parameter ROWS = (LANES + 3) / 4
@@ -25,7 +27,7 @@ module ulbf_ramp_lanes #(
     input  wire [1:0]           group_done,
     input  wire [1:0]           group_high,
 
-    output wire [136*ROWS-1:0]  rows,
+    output wire [272*ROWS-1:0]  rows,
     output wire [8*ROWS-1:0]    row_valid,
     output wire [16*ROWS-1:0]   row_index
 );
@@ -227,13 +229,12 @@ module ulbf_ramp_lanes #(
 
     generate
         if (LANES == 4) begin : direct_rows
-            // One row per group, in lane order
-            reg [135:0] row_register;
-
-            always @(posedge clk)
-                row_register <= products;
-
-            assign rows = row_register;
+            // One row per group, in lane order, in two copies
+            ulbf_replica #(.WIDTH(136), .COPIES(2)) row_copies (
+                .clk    (clk),
+                .value  (products),
+                .copies (rows)
+            );
         end else begin : row_buffers
             // Row buffers by parity, each column written by whichever lane
             // holds it in this group. The lane of each column is decoded a
@@ -311,7 +312,8 @@ module ulbf_ramp_lanes #(
 
             if (ROWS == 1) begin : single
                 // At most one row finishes a cycle, chosen by its parity
-                wire [16:0] odd_copies;
+                wire [16:0]  odd_copies;
+                wire [135:0] row;
 
                 ulbf_replica #(.WIDTH(1), .COPIES(17)) select_copies (
                     .clk    (clk),
@@ -324,10 +326,12 @@ module ulbf_ramp_lanes #(
                     localparam LOW = 8 * part;
                     localparam HIGH = 8 * (part + 1);
 
-                    assign rows[HIGH-1:LOW] = odd_copies[part] ? buffers[136+HIGH-1:136+LOW] : buffers[HIGH-1:LOW];
+                    assign row[HIGH-1:LOW] = odd_copies[part] ? buffers[136+HIGH-1:136+LOW] : buffers[HIGH-1:LOW];
                 end
+
+                assign rows = {row, row};
             end else begin : double
-                assign rows = buffers;
+                assign rows = {buffers[271:136], buffers[271:136], buffers[135:0], buffers[135:0]};
             end
         end
     endgenerate

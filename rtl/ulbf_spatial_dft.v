@@ -10,7 +10,7 @@ module ulbf_spatial_dft #(
     input  wire                 clk,
     input  wire                 reset,
     input  wire                 scan_en,
-    input  wire [136*ROWS-1:0]  rows,
+    input  wire [272*ROWS-1:0]  rows,
     input  wire [8*ROWS-1:0]    row_valid,
     input  wire [16*ROWS-1:0]   row_index,
     output wire [672*ROWS-1:0]  holding
@@ -28,37 +28,26 @@ module ulbf_spatial_dft #(
         .copies (local_reset)
     );
 
-    // Row DFTs. The lowest bit of each value meets both negation carries, so
-    // it has two register copies, one for kx = 0, 1 and one for kx = 2, 3.
-    wire [152*ROWS-1:0] beams;
-    wire [16*ROWS-1:0]  lowest;
+    // Row DFTs, registered in two copies, one for the accumulator columns
+    // kx = 0, 1 and one for kx = 2, 3. Each value feeds both halves of four
+    // accumulators, and its lowest bit also meets both negation carries.
+    wire [304*ROWS-1:0] beams;
 
     genvar slot;
-    genvar value;
     generate
         for (slot = 0; slot < ROWS; slot = slot + 1) begin : row_transforms
             wire [151:0] row_beams;
-            wire [7:0]   row_lowest;
-            reg  [143:0] stored;
 
             ulbf_row_dft row_dft (
-                .row   (rows[136*slot +: 136]),
-                .beams (row_beams)
+                .row      (rows[272*slot +: 136]),
+                .row_copy (rows[272*slot + 136 +: 136]),
+                .beams    (row_beams)
             );
 
-            for (value = 0; value < 8; value = value + 1) begin : values
-                assign row_lowest[value] = row_beams[19*value];
-
-                always @(posedge clk)
-                    stored[18*value +: 18] <= row_beams[19*value+1 +: 18];
-
-                assign beams[152*slot + 19*value +: 19] = {stored[18*value +: 18], lowest[16*slot + value]};
-            end
-
-            ulbf_replica #(.WIDTH(8), .COPIES(2)) lowest_copies (
+            ulbf_replica #(.WIDTH(152), .COPIES(2)) beam_copies (
                 .clk    (clk),
-                .value  (row_lowest),
-                .copies (lowest[16*slot +: 16])
+                .value  (row_beams),
+                .copies (beams[304*slot +: 304])
             );
         end
     endgenerate
@@ -122,19 +111,21 @@ module ulbf_spatial_dft #(
         end
     end
 
-    // Three copies of the controls per accumulator half, one for each seven
-    // of its 21 bits. The I and Q words share bits, so they are copied
+    // Four copies of the controls per accumulator half, one for each five or
+    // six of its 21 bits. The I and Q words share bits, so they are copied
     // apart, or synthesis would merge the equal bits.
-    wire [6*CONTROL*16-1:0] cell_control;
+    localparam PARTS = 4;
+
+    wire [2*PARTS*CONTROL*16-1:0] cell_control;
 
     genvar column;
     genvar side;
     generate
         for (column = 0; column < 4; column = column + 1) begin : control_copies
             for (side = 0; side < 2; side = side + 1) begin : sides
-                wire [12*CONTROL-1:0] copies;
+                wire [4*PARTS*CONTROL-1:0] copies;
 
-                ulbf_replica #(.WIDTH(CONTROL), .COPIES(12)) side_copies (
+                ulbf_replica #(.WIDTH(CONTROL), .COPIES(4*PARTS)) side_copies (
                     .clk    (clk),
                     .value  (control[2*CONTROL*column + CONTROL*side +: CONTROL]),
                     .copies (copies)
@@ -142,7 +133,7 @@ module ulbf_spatial_dft #(
 
                 genvar ky;
                 for (ky = 0; ky < 4; ky = ky + 1) begin : targets
-                    assign cell_control[6*CONTROL*(4*column + ky) + 3*CONTROL*side +: 3*CONTROL] = copies[3*CONTROL*ky +: 3*CONTROL];
+                    assign cell_control[2*PARTS*CONTROL*(4*column + ky) + PARTS*CONTROL*side +: PARTS*CONTROL] = copies[PARTS*CONTROL*ky +: PARTS*CONTROL];
                 end
             end
         end
@@ -188,28 +179,29 @@ module ulbf_spatial_dft #(
 
             for (half = 0; half < 2; half = half + 1) begin : halves
                 // Each control bit spread over the 21 bits, one copy for
-                // each seven bits
-                wire [CONTROL-1:0] low = cell_control[6*CONTROL*beam + 3*CONTROL*half +: CONTROL];
-                wire [CONTROL-1:0] middle = cell_control[6*CONTROL*beam + 3*CONTROL*half + CONTROL +: CONTROL];
-                wire [CONTROL-1:0] high = cell_control[6*CONTROL*beam + 3*CONTROL*half + 2*CONTROL +: CONTROL];
+                // each five or six bits, the lowest copy for the carry in
+                wire [PARTS*CONTROL-1:0] parts = cell_control[2*PARTS*CONTROL*beam + PARTS*CONTROL*half +: PARTS*CONTROL];
+                wire [CONTROL-1:0] low = parts[CONTROL-1:0];
                 wire [21*CONTROL-1:0] spread;
 
                 genvar flag;
+                genvar position;
                 for (flag = 0; flag < CONTROL; flag = flag + 1) begin : spreads
-                    assign spread[21*flag +: 21] = {{7{high[flag]}}, {7{middle[flag]}}, {7{low[flag]}}};
+                    for (position = 0; position < 21; position = position + 1) begin : positions
+                        assign spread[21*flag + position] = parts[CONTROL*(PARTS*position/21) + flag];
+                    end
                 end
 
                 // Even row (or the only row) and odd row, I or Q of beam ky,
-                // with the lowest bit from this column's copy
-                localparam OWN = 38*KY + 19*half;
-                localparam OTHER = 38*KY + 19*(1-half);
-                localparam COPY = 8 * (KX / 2);
-                localparam ODD = ROWS - 1;
+                // from this column's copy
+                localparam OWN = 152*(KX/2) + 38*KY + 19*half;
+                localparam OTHER = 152*(KX/2) + 38*KY + 19*(1-half);
+                localparam ODD = 304 * (ROWS - 1);
 
-                wire [20:0] even_own = {{2{beams[OWN + 18]}}, beams[OWN+1 +: 18], lowest[COPY + OWN/19]};
-                wire [20:0] even_other = {{2{beams[OTHER + 18]}}, beams[OTHER+1 +: 18], lowest[COPY + OTHER/19]};
-                wire [20:0] odd_own = {{2{beams[152*ODD + OWN + 18]}}, beams[152*ODD + OWN+1 +: 18], lowest[16*ODD + COPY + OWN/19]};
-                wire [20:0] odd_other = {{2{beams[152*ODD + OTHER + 18]}}, beams[152*ODD + OTHER+1 +: 18], lowest[16*ODD + COPY + OTHER/19]};
+                wire [20:0] even_own = {{2{beams[OWN + 18]}}, beams[OWN +: 19]};
+                wire [20:0] even_other = {{2{beams[OTHER + 18]}}, beams[OTHER +: 19]};
+                wire [20:0] odd_own = {{2{beams[ODD + OWN + 18]}}, beams[ODD + OWN +: 19]};
+                wire [20:0] odd_other = {{2{beams[ODD + OTHER + 18]}}, beams[ODD + OTHER +: 19]};
                 wire [20:0] held = accumulator[21*half +: 21];
                 wire [20:0] sum;
 

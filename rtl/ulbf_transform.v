@@ -121,7 +121,7 @@ module ulbf_transform #(
     );
 
     // Ramp lanes
-    wire [136*ROWS-1:0] rows;
+    wire [272*ROWS-1:0] rows;
     wire [8*ROWS-1:0]   row_valid;
     wire [16*ROWS-1:0]  row_index;
 
