@@ -3,6 +3,7 @@
 // their clock enable, the valid bits and prb_sent take layer_tready through a
 // gate or two, and nothing else does. The skid register catches the one beat
 // the queues may send meanwhile, so the queues see a ready from a register.
+// Each queue takes the beat with its own copy of that ready.
 module ulbf_layer_output (
     input  wire         clk,
     input  wire         reset,
@@ -12,7 +13,7 @@ module ulbf_layer_output (
     input  wire [127:0] beat_data,
     input  wire [7:0]   beat_user,
     input  wire         beat_last,
-    output wire         beat_take,
+    output wire [3:0]   beat_ready,
 
     output wire [127:0] layer_tdata,
     output wire         layer_tvalid,
@@ -38,10 +39,9 @@ module ulbf_layer_output (
     reg skid_valid;
 
     wire move = ~output_valid | layer_tready;
+    wire beat_take = beat_valid & ~skid_valid;
     wire skid_valid_next = ~move & (skid_valid | beat_take);
     wire output_valid_next = ~move | skid_valid | beat_take;
-
-    assign beat_take = beat_valid & ~skid_valid;
 
     always @(posedge clk) begin
         if (local_reset)
@@ -97,6 +97,13 @@ module ulbf_layer_output (
             assign from_queue[copy] = queue_stage;
         end
     endgenerate
+
+    // Ready copies for the queues, low while the skid register is full
+    ulbf_replica #(.WIDTH(1), .COPIES(4)) ready_copies (
+        .clk    (clk),
+        .value  (local_reset | ~skid_valid_next),
+        .copies (beat_ready)
+    );
 
     // Skid register
     wire [136:0] queue_beat = {beat_last, beat_user, beat_data};

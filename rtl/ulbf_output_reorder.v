@@ -53,13 +53,13 @@ module ulbf_output_reorder (
     );
 
     // Read lanes, on their own copy of the compute reset
-    wire         pop;
+    wire [3:0]   pop;
     wire [3:0]   ram_enable;
     wire [3:0]   ram_write;
     wire [31:0]  ram_address;
     wire [511:0] ram_write_data;
     wire [511:0] ram_read_data;
-    wire [3:0]   push;
+    wire [7:0]   push;
     wire [127:0] push_sample;
     wire [3:0]   push_layer;
     wire [3:0]   push_symbol;
@@ -84,8 +84,8 @@ module ulbf_output_reorder (
         .ram_address     (ram_address[7:0]),
         .ram_write_data  (ram_write_data[127:0]),
         .ram_read_data   (ram_read_data[127:0]),
-        .pop             (pop),
-        .push            (push[0]),
+        .pop             (pop[0]),
+        .push            (push[1:0]),
         .push_sample     (push_sample[31:0]),
         .push_layer      (push_layer),
         .push_symbol     (push_symbol),
@@ -110,8 +110,8 @@ module ulbf_output_reorder (
         .ram_address     (ram_address[15:8]),
         .ram_write_data  (ram_write_data[255:128]),
         .ram_read_data   (ram_read_data[255:128]),
-        .pop             (pop),
-        .push            (push[1]),
+        .pop             (pop[1]),
+        .push            (push[3:2]),
         .push_sample     (push_sample[63:32]),
         .push_layer      (),
         .push_symbol     (),
@@ -136,8 +136,8 @@ module ulbf_output_reorder (
         .ram_address     (ram_address[23:16]),
         .ram_write_data  (ram_write_data[383:256]),
         .ram_read_data   (ram_read_data[383:256]),
-        .pop             (pop),
-        .push            (push[2]),
+        .pop             (pop[2]),
+        .push            (push[5:4]),
         .push_sample     (push_sample[95:64]),
         .push_layer      (),
         .push_symbol     (),
@@ -162,8 +162,8 @@ module ulbf_output_reorder (
         .ram_address     (ram_address[31:24]),
         .ram_write_data  (ram_write_data[511:384]),
         .ram_read_data   (ram_read_data[511:384]),
-        .pop             (pop),
-        .push            (push[3]),
+        .pop             (pop[3]),
+        .push            (push[7:6]),
         .push_sample     (push_sample[127:96]),
         .push_layer      (),
         .push_symbol     (),
@@ -213,78 +213,96 @@ module ulbf_output_reorder (
     );
 
     // Sample queues
-    wire [3:0]   head_valid;
+    // Each queue's head valid flag has five copies: [q] for the pop of queue
+    // q and read lane q, [4] for the layer port. Every queue and its lane pop
+    // with the beat, each from its own copies of the five flags behind the
+    // pop, so that no register steers the pop logic of all four queues.
+    wire [19:0]  head_valid;
     wire [127:0] head_sample;
     wire [3:0]   head_layer;
     wire [3:0]   head_symbol;
     wire         head_last;
 
     ulbf_sample_queue #(
-        .WIDTH (41),
-        .DEPTH (DEPTH)
+        .WIDTH        (41),
+        .DEPTH        (DEPTH),
+        .VALID_COPIES (5)
     ) queue_0 (
         .clk        (clk),
         .reset      (reset),
         .scan_en    (scan_en),
-        .push       (push[0]),
+        .push       (push[1:0]),
         .push_data  ({push_last, push_symbol, push_layer, push_sample[31:0]}),
-        .pop        (pop),
-        .head_valid (head_valid[0]),
+        .pop        (pop[0]),
+        .head_valid (head_valid[4:0]),
         .head_data  ({head_last, head_symbol, head_layer, head_sample[31:0]})
     );
 
     ulbf_sample_queue #(
-        .WIDTH (32),
-        .DEPTH (DEPTH)
+        .WIDTH        (32),
+        .DEPTH        (DEPTH),
+        .VALID_COPIES (5)
     ) queue_1 (
         .clk        (clk),
         .reset      (reset),
         .scan_en    (scan_en),
-        .push       (push[1]),
+        .push       (push[3:2]),
         .push_data  (push_sample[63:32]),
-        .pop        (pop),
-        .head_valid (head_valid[1]),
+        .pop        (pop[1]),
+        .head_valid (head_valid[9:5]),
         .head_data  (head_sample[63:32])
     );
 
     ulbf_sample_queue #(
-        .WIDTH (32),
-        .DEPTH (DEPTH)
+        .WIDTH        (32),
+        .DEPTH        (DEPTH),
+        .VALID_COPIES (5)
     ) queue_2 (
         .clk        (clk),
         .reset      (reset),
         .scan_en    (scan_en),
-        .push       (push[2]),
+        .push       (push[5:4]),
         .push_data  (push_sample[95:64]),
-        .pop        (pop),
-        .head_valid (head_valid[2]),
+        .pop        (pop[2]),
+        .head_valid (head_valid[14:10]),
         .head_data  (head_sample[95:64])
     );
 
     ulbf_sample_queue #(
-        .WIDTH (32),
-        .DEPTH (DEPTH)
+        .WIDTH        (32),
+        .DEPTH        (DEPTH),
+        .VALID_COPIES (5)
     ) queue_3 (
         .clk        (clk),
         .reset      (reset),
         .scan_en    (scan_en),
-        .push       (push[3]),
+        .push       (push[7:6]),
         .push_data  (push_sample[127:96]),
-        .pop        (pop),
-        .head_valid (head_valid[3]),
+        .pop        (pop[3]),
+        .head_valid (head_valid[19:15]),
         .head_data  (head_sample[127:96])
     );
+
+    wire [3:0] beat_ready;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : pops
+            assign pop[copy] = head_valid[copy] & head_valid[5 + copy] & head_valid[10 + copy]
+                             & head_valid[15 + copy] & beat_ready[copy];
+        end
+    endgenerate
 
     // Beat assembly and layer port
     ulbf_layer_output layer_output (
         .clk          (clk),
         .reset        (reset),
         .scan_en      (scan_en),
-        .beat_valid   (&head_valid),
+        .beat_valid   (head_valid[4] & head_valid[9] & head_valid[14] & head_valid[19]),
         .beat_data    (head_sample),
         .beat_user    ({head_symbol, head_layer}),
         .beat_last    (head_last),
-        .beat_take    (pop),
+        .beat_ready   (beat_ready),
         .layer_tdata  (layer_tdata),
         .layer_tvalid (layer_tvalid),
         .layer_tlast  (layer_tlast),

@@ -25,7 +25,7 @@ module ulbf_read_lane #(
     input  wire [127:0] ram_read_data,
 
     input  wire         pop,
-    output wire         push,
+    output wire [1:0]   push,
     output wire [31:0]  push_sample,
     output wire [3:0]   push_layer,
     output wire [3:0]   push_symbol,
@@ -160,30 +160,36 @@ module ulbf_read_lane #(
         ram_write_data <= write_data;
 
     // Read tag pipeline
-    reg       request_valid;
-    reg       request_last;
-    reg [3:0] request_layer;
-    reg [3:0] request_symbol;
-    reg       sampled_valid;
-    reg       sampled_last;
-    reg [3:0] sampled_layer;
-    reg [3:0] sampled_symbol;
-    reg       captured_valid;
-    reg       captured_last;
-    reg [3:0] captured_layer;
-    reg [3:0] captured_symbol;
+    reg        request_valid;
+    reg        request_last;
+    reg  [3:0] request_layer;
+    reg  [3:0] request_symbol;
+    reg        sampled_valid;
+    reg        sampled_last;
+    reg  [3:0] sampled_layer;
+    reg  [3:0] sampled_symbol;
+    wire [1:0] captured_valid;
+    reg        captured_last;
+    reg  [3:0] captured_layer;
+    reg  [3:0] captured_symbol;
 
     always @(posedge clk) begin
         if (local_reset[2]) begin
             request_valid <= 1'b0;
             sampled_valid <= 1'b0;
-            captured_valid <= 1'b0;
         end else begin
             request_valid <= issue;
             sampled_valid <= request_valid;
-            captured_valid <= sampled_valid;
         end
     end
+
+    // The captured flag is the queue's push, in one copy for the queue's
+    // entries and one for its fill level and the finished flag
+    ulbf_replica #(.WIDTH(1), .COPIES(2)) captured_copies (
+        .clk    (clk),
+        .value  (~local_reset[2] & sampled_valid),
+        .copies (captured_valid)
+    );
 
     always @(posedge clk) begin
         request_last <= prb_end;
@@ -246,6 +252,6 @@ module ulbf_read_lane #(
     assign push_layer = captured_layer;
     assign push_symbol = captured_symbol;
     assign push_last = captured_last;
-    assign finished = captured_valid & captured_last;
+    assign finished = captured_valid[1] & captured_last;
 
 endmodule
