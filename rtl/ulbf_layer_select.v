@@ -14,7 +14,7 @@ module ulbf_layer_select #(
     input  wire          scan_en,
     input  wire [671:0]  holding,
 
-    input  wire [1:0]    launch,
+    input  wire [2:0]    launch,
     input  wire          launch_write,
     input  wire [1:0]    launch_load,
     input  wire [3:0]    launch_re,
@@ -23,7 +23,7 @@ module ulbf_layer_select #(
     input  wire [63:0]   prb_beams,
     input  wire [15:0]   prb_passes,
     input  wire [4:0]    prb_layers,
-    input  wire [7:0]    prb_first_word,
+    input  wire [9:0]    prb_first_word,
     input  wire          prb_two_pass,
     input  wire [2:0]    prb_shift,
     input  wire [7:0]    prb_output_base,
@@ -44,10 +44,11 @@ module ulbf_layer_select #(
     output reg  [3:0]    word_symbol
 );
 
-    // Own copy of the PRB fields. The launch and load flags come in two
-    // copies, one for the word sequence and one for the word fields.
-    wire        load = launch[0] && launch_load[0];
-    wire        word_load = launch[1] && launch_load[1];
+    // Own copy of the PRB fields. The launch flags come in three copies, one
+    // for the word sequence, one for the word fields and one for the PRB
+    // fields, and the load flags in two, one for each of the fields.
+    wire        load = launch[2] && launch_load[1];
+    wire        word_load = launch[1] && launch_load[0];
     reg  [63:0] beams;
     reg  [15:0] passes;
     reg  [4:0]  layers;
@@ -114,15 +115,16 @@ module ulbf_layer_select #(
     reg  [3:0]  word_passes;
     wire [1:0]  following = launch[1] ? first_word : word_number + 2'd1;
 
-    // The incoming first word comes in four copies, one for each slot
+    // The incoming first word comes in five copies, one for the word number
+    // and one for each slot
     integer slot_index;
 
     always @(posedge clk) begin
         word_number <= word_load ? prb_first_word[1:0] : following;
         for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
             if (word_load) begin
-                word_beams[4*slot_index +: 4] <= prb_beams[16*prb_first_word[2*slot_index +: 2] + 4*slot_index +: 4];
-                word_passes[slot_index] <= prb_passes[4*prb_first_word[2*slot_index +: 2] + slot_index];
+                word_beams[4*slot_index +: 4] <= prb_beams[16*prb_first_word[2 + 2*slot_index +: 2] + 4*slot_index +: 4];
+                word_passes[slot_index] <= prb_passes[4*prb_first_word[2 + 2*slot_index +: 2] + slot_index];
             end else begin
                 word_beams[4*slot_index +: 4] <= beams[16*following + 4*slot_index +: 4];
                 word_passes[slot_index] <= passes[4*following + slot_index];

@@ -38,8 +38,8 @@ module ulbf_row_scheduler #(
     output wire [1:0]           group_done,
     output wire [1:0]           group_high,
 
-    output wire [1:0]           launch_valid,
-    output wire [1:0]           launch_lane,
+    output wire [2:0]           launch_valid,
+    output wire [2:0]           launch_lane,
     output wire                 launch_write,
     output wire [1:0]           launch_load,
     output wire [3:0]           launch_re,
@@ -48,7 +48,7 @@ module ulbf_row_scheduler #(
     output reg  [63:0]          prb_beams,
     output reg  [15:0]          prb_passes,
     output reg  [4:0]           prb_layers,
-    output wire [8*ROWS-1:0]    prb_first_word,
+    output wire [10*ROWS-1:0]   prb_first_word,
     output reg                  prb_two_pass,
     output reg  [2:0]           prb_shift,
     output reg  [7:0]           prb_output_base,
@@ -369,8 +369,9 @@ module ulbf_row_scheduler #(
         prb_symbol <= next_symbol;
     end
 
-    // Four copies of the first word for each select lane, one per slot
-    ulbf_replica #(.WIDTH(2), .COPIES(4*ROWS)) first_word_copies (
+    // Five copies of the first word for each select lane, one for the word
+    // number and one per slot
+    ulbf_replica #(.WIDTH(2), .COPIES(5*ROWS)) first_word_copies (
         .clk    (job_clock),
         .value  (next_first_word),
         .copies (prb_first_word)
@@ -429,8 +430,9 @@ module ulbf_row_scheduler #(
     assign group_done = group_out[4*LANES+10:4*LANES+9] & {2{group_valid_pipe[2]}};
     assign group_high = group_out[4*LANES+12:4*LANES+11];
 
-    // Launch records. The valid, load and lane flags of the last stage come
-    // in two copies for the select lanes.
+    // Launch records. The valid and lane flags of the last stage come in
+    // three copies for the select lanes, and the load flag in two: the word
+    // sequence takes no load.
     reg  [LAUNCH_DELAY-2:0]              launch_valid_pipe;
     reg  [LAUNCH_DELAY*LAUNCH_WIDTH-1:0] launch_pipe;
     wire [LAUNCH_WIDTH-1:0]              launch_now_record = {launch_last_now, launch_re_now, launch_load_now, launch_write_now, launch_lane_next};
@@ -447,17 +449,25 @@ module ulbf_row_scheduler #(
 
     wire [LAUNCH_WIDTH-1:0] launch_out = launch_pipe[LAUNCH_DELAY*LAUNCH_WIDTH-1 -: LAUNCH_WIDTH];
     wire [LAUNCH_WIDTH-1:0] launch_before = launch_pipe[(LAUNCH_DELAY-1)*LAUNCH_WIDTH-1 -: LAUNCH_WIDTH];
+    wire                    launch_valid_next = !local_reset[1] && launch_valid_pipe[LAUNCH_DELAY-2];
+    wire [1:0]              sequence_flags;
     wire [5:0]              launch_flags;
+
+    ulbf_replica #(.WIDTH(2), .COPIES(1)) sequence_copy (
+        .clk    (clk),
+        .value  ({launch_before[0], launch_valid_next}),
+        .copies (sequence_flags)
+    );
 
     ulbf_replica #(.WIDTH(3), .COPIES(2)) launch_copies (
         .clk    (clk),
-        .value  ({launch_before[0], launch_before[2], !local_reset[1] && launch_valid_pipe[LAUNCH_DELAY-2]}),
+        .value  ({launch_before[0], launch_before[2], launch_valid_next}),
         .copies (launch_flags)
     );
 
-    assign launch_valid = {launch_flags[3], launch_flags[0]};
+    assign launch_valid = {launch_flags[3], launch_flags[0], sequence_flags[0]};
     assign launch_load = {launch_flags[4], launch_flags[1]};
-    assign launch_lane = {launch_flags[5], launch_flags[2]};
+    assign launch_lane = {launch_flags[5], launch_flags[2], sequence_flags[1]};
     assign launch_write = launch_out[1];
     assign launch_re = launch_out[6:3];
     assign launch_prb_last = launch_out[7];

@@ -60,8 +60,8 @@ module ulbf_transform #(
     wire [4*LANES-1:0]   group_rotation;
     wire [1:0]           group_done;
     wire [1:0]           group_high;
-    wire [1:0]           launch_valid;
-    wire [1:0]           launch_lane;
+    wire [2:0]           launch_valid;
+    wire [2:0]           launch_lane;
     wire                 launch_write;
     wire [1:0]           launch_load;
     wire [3:0]           launch_re;
@@ -69,7 +69,7 @@ module ulbf_transform #(
     wire [63:0]          prb_beams;
     wire [15:0]          prb_passes;
     wire [4:0]           prb_layers;
-    wire [8*ROWS-1:0]    prb_first_word;
+    wire [10*ROWS-1:0]   prb_first_word;
     wire                 prb_two_pass;
     wire [2:0]           prb_shift;
     wire [7:0]           prb_output_base;
@@ -188,7 +188,7 @@ module ulbf_transform #(
                 .prb_beams       (prb_beams),
                 .prb_passes      (prb_passes),
                 .prb_layers      (prb_layers),
-                .prb_first_word  (prb_first_word[8*lane +: 8]),
+                .prb_first_word  (prb_first_word[10*lane +: 10]),
                 .prb_two_pass    (prb_two_pass),
                 .prb_shift       (prb_shift),
                 .prb_output_base (prb_output_base),
