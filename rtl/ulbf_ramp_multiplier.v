@@ -66,8 +66,9 @@ module ulbf_ramp_multiplier (
 
     // One-hot magnitude of each real product, with one register copy of a
     // magnitude for every row it takes part in (1024 in one row, 946 in
-    // four, 724 in five, 392 in three), so each copy drives one row, and
-    // 724 has a second set for the upper row bits
+    // four, 724 in five, 392 in three), so each copy drives one row, and a
+    // second copy for the upper bits of every row of 724 and of the rows
+    // of 946 and 392 past row 0
     wire [63:0]  values = {im_sine_value, im_cosine_value, re_sine_value, re_cosine_value};
     wire [539:0] part_rows;
 
@@ -76,7 +77,7 @@ module ulbf_ramp_multiplier (
         for (part = 0; part < 4; part = part + 1) begin : parts
             wire [7:0]  code = coefficient(arrival_rotation[4*(part/2) +: 4]);
             wire [2:0]  magnitude = (part % 2 == 0) ? code[6:4] : code[2:0];
-            wire [17:0] select;
+            wire [22:0] select;
 
             ulbf_replica #(.WIDTH(1), .COPIES(1)) copies1024 (
                 .clk    (clk),
@@ -84,10 +85,10 @@ module ulbf_ramp_multiplier (
                 .copies (select[3])
             );
 
-            ulbf_replica #(.WIDTH(1), .COPIES(4)) copies946 (
+            ulbf_replica #(.WIDTH(1), .COPIES(7)) copies946 (
                 .clk    (clk),
                 .value  (magnitude == 3'd3),
-                .copies ({select[11], select[9], select[6], select[2]})
+                .copies ({select[22:21], select[19], select[11], select[9], select[6], select[2]})
             );
 
             ulbf_replica #(.WIDTH(1), .COPIES(10)) copies724 (
@@ -96,10 +97,10 @@ module ulbf_ramp_multiplier (
                 .copies ({select[17:13], select[12], select[10], select[8], select[5], select[1]})
             );
 
-            ulbf_replica #(.WIDTH(1), .COPIES(3)) copies392 (
+            ulbf_replica #(.WIDTH(1), .COPIES(5)) copies392 (
                 .clk    (clk),
                 .value  (magnitude == 3'd1),
-                .copies ({select[7], select[4], select[0]})
+                .copies ({select[20], select[18], select[7], select[4], select[0]})
             );
 
             ulbf_ramp_terms terms (

@@ -2,7 +2,7 @@
 // value whose sign flip has been applied as a one's complement
 module ulbf_ramp_terms (
     input  wire [15:0]  value,
-    input  wire [17:0]  select,
+    input  wire [22:0]  select,
     output wire [134:0] rows
 );
 
@@ -18,10 +18,12 @@ module ulbf_ramp_terms (
     // One-hot magnitude, one register copy per row it takes part in:
     // [3:0] row 0 {392, 724, 946, 1024}, [6:4] row 1 {392, 724, 946},
     // [9:7] row 2 {392, 724, 946}, [11:10] row 3 {724, 946}, [12] row 4 {724}.
-    // 724 appears in the most rows, so [17:13] carry second copies of its
-    // five lines for the upper bits of rows 0 to 4.
+    // The upper bits of each row take second copies: [17:13] of 724 in rows
+    // 0 to 4, [18] and [20] of 392 in rows 1 and 2, [19], [21] and [22] of
+    // 946 in rows 1 to 3. In row 0, 946 and 392 share their lines with 1024
+    // and 724.
     wire [12:0] low = select[12:0];
-    wire [12:0] high = {select[17], low[11], select[16], low[9], select[15], low[7:6], select[14], low[4:2], select[13], low[0]};
+    wire [12:0] high = {select[17], select[22], select[16], select[21], select[15], select[20], select[19], select[14], select[18], low[3:2], select[13], low[0]};
 
     wire [26:0] row0_low = ({27{low[3] | low[2]}} & (plus << 10)) | ({27{low[1] | low[0]}} & (plus << 9));
     wire [26:0] row0_high = ({27{high[3] | high[2]}} & (plus << 10)) | ({27{high[1] | high[0]}} & (plus << 9));
