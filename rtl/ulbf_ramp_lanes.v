@@ -28,8 +28,8 @@ module ulbf_ramp_lanes #(
     input  wire [1:0]           group_high,
 
     output wire [272*ROWS-1:0]  rows,
-    output wire [8*ROWS-1:0]    row_valid,
-    output wire [16*ROWS-1:0]   row_index
+    output wire [16*ROWS-1:0]   row_valid,
+    output wire [32*ROWS-1:0]   row_index
 );
 
     // Arrival stage, the cycle the rows are on window_data
@@ -202,25 +202,43 @@ module ulbf_ramp_lanes #(
     );
 
     // Finished rows and their m, one copy for each half (I or Q) of each
-    // column of accumulators
-    wire [31:0] finished;
-
-    ulbf_replica #(.WIDTH(4), .COPIES(8)) finished_copies (
-        .clk    (clk),
-        .value  ({product_high, product_done}),
-        .copies (finished)
-    );
-
+    // pair of accumulators in a column
     genvar copy;
     generate
-        for (copy = 0; copy < 8; copy = copy + 1) begin : finished_tags
-            wire [1:0] done = finished[4*copy +: 2];
-            wire [1:0] high = finished[4*copy+2 +: 2];
+        if (ROWS == 1) begin : single_tags
+            // At most one row finishes a cycle, and its m is decoded as it is
+            // registered. Only the first copy's valid flag is read, by the
+            // accumulate and hold flags, so it is registered once.
+            wire        valid;
+            wire [31:0] indices;
 
-            if (ROWS == 1) begin : single
-                assign row_valid[copy] = done[0] || done[1];
-                assign row_index[2*copy +: 2] = {high[done[1]], done[1]};
-            end else begin : double
+            ulbf_replica #(.WIDTH(1), .COPIES(1)) valid_copy (
+                .clk    (clk),
+                .value  (product_done[0] || product_done[1]),
+                .copies (valid)
+            );
+
+            ulbf_replica #(.WIDTH(2), .COPIES(16)) index_copies (
+                .clk    (clk),
+                .value  ({product_high[product_done[1]], product_done[1]}),
+                .copies (indices)
+            );
+
+            assign row_valid = {16{valid}};
+            assign row_index = indices;
+        end else begin : double_tags
+            wire [63:0] finished;
+
+            ulbf_replica #(.WIDTH(4), .COPIES(16)) finished_copies (
+                .clk    (clk),
+                .value  ({product_high, product_done}),
+                .copies (finished)
+            );
+
+            for (copy = 0; copy < 16; copy = copy + 1) begin : finished_tags
+                wire [1:0] done = finished[4*copy +: 2];
+                wire [1:0] high = finished[4*copy+2 +: 2];
+
                 assign row_valid[2*copy +: 2] = done;
                 assign row_index[4*copy +: 4] = {high[1], 1'b1, high[0], 1'b0};
             end

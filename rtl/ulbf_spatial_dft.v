@@ -11,8 +11,8 @@ module ulbf_spatial_dft #(
     input  wire                 reset,
     input  wire                 scan_en,
     input  wire [272*ROWS-1:0]  rows,
-    input  wire [8*ROWS-1:0]    row_valid,
-    input  wire [16*ROWS-1:0]   row_index,
+    input  wire [16*ROWS-1:0]   row_valid,
+    input  wire [32*ROWS-1:0]   row_index,
     output wire [672*ROWS-1:0]  holding
 );
 
@@ -53,11 +53,12 @@ module ulbf_spatial_dft #(
     endgenerate
 
     // Accumulator controls, decoded a cycle ahead
-    reg [2*CONTROL*4-1:0] control;
+    reg [4*CONTROL*4-1:0] control;
     reg                   accumulate;
     reg [ROWS-1:0]        hold;
     reg                   hold_turn;
 
+    integer tags;
     integer kx;
     integer part;
     reg [ROWS-1:0]   valid;
@@ -70,70 +71,73 @@ module ulbf_spatial_dft #(
     reg              even_taken;
     reg              finish;
 
-    // Each half (I or Q) of each column kx of accumulators decodes from its
-    // own copy of the row tags
+    // Each half (I or Q) of each pair of accumulators ky = 0, 1 or 2, 3 in
+    // each column kx decodes from its own copy of the row tags
     always @* begin
-        control = {2*CONTROL*4{1'b0}};
+        control = {4*CONTROL*4{1'b0}};
         finish = 1'b0;
-        for (kx = 0; kx < 4; kx = kx + 1) begin
-            for (part = 0; part < 2; part = part + 1) begin
-                valid = row_valid[ROWS*(2*kx + part) +: ROWS];
-                index = row_index[2*ROWS*(2*kx + part) +: 2*ROWS];
-                twist = 2'd0;
-                even_twist = 2'd0;
-                odd_twist = 2'd0;
-                first_row = 1'b0;
-                pair_split = 1'b0;
-                even_taken = 1'b0;
-                if (ROWS == 1) begin
-                    // {swap I and Q, negate, clear}, the twiddle of row m is (-j)^(m*kx)
-                    first_row = (index[1:0] == 2'd0);
-                    twist = index[1:0] * kx;
-                    control[2*CONTROL*kx + CONTROL*part +: CONTROL] = {twist[0], (part == 0) ? twist[1] : twist[0] ^ twist[1], first_row};
-                    if (kx == 0 && part == 0)
-                        finish = valid[0] && (index[1:0] == 2'd3);
-                end else begin
-                    // Slot 0 holds the even row (m = 0 or 2) and slot 1 the
-                    // odd row (m = 1 or 3). When an m = 3 row meets an m = 0
-                    // row, the odd row ends one RE-pass and the even row
-                    // starts the next.
-                    pair_split = valid[0] && (index[1] == 1'b0) && valid[ROWS-1] && (index[2*ROWS-1] == 1'b1);
-                    even_taken = valid[0] && !pair_split;
-                    first_row = even_taken && (index[1] == 1'b0);
-                    even_twist = {index[1], 1'b0} * kx;
-                    odd_twist = {index[2*ROWS-1], 1'b1} * kx;
-                    // {even negate, even used, odd swap, odd negate, odd used, clear, restart from the even row}
-                    control[2*CONTROL*kx + CONTROL*part +: CONTROL] = {even_twist[1], even_taken, odd_twist[0], (part == 0) ? odd_twist[1] : odd_twist[0] ^ odd_twist[1], valid[ROWS-1], first_row, pair_split};
-                    if (kx == 0 && part == 0)
-                        finish = valid[ROWS-1] && (index[2*ROWS-1] == 1'b1);
-                end
+        for (tags = 0; tags < 16; tags = tags + 1) begin
+            kx = tags / 4;
+            part = (tags / 2) % 2;
+            valid = row_valid[ROWS*tags +: ROWS];
+            index = row_index[2*ROWS*tags +: 2*ROWS];
+            twist = 2'd0;
+            even_twist = 2'd0;
+            odd_twist = 2'd0;
+            first_row = 1'b0;
+            pair_split = 1'b0;
+            even_taken = 1'b0;
+            if (ROWS == 1) begin
+                // {swap I and Q, negate, clear}, the twiddle of row m is (-j)^(m*kx)
+                first_row = (index[1:0] == 2'd0);
+                twist = index[1:0] * kx;
+                control[CONTROL*tags +: CONTROL] = {twist[0], (part == 0) ? twist[1] : twist[0] ^ twist[1], first_row};
+                if (tags == 0)
+                    finish = valid[0] && (index[1:0] == 2'd3);
+            end else begin
+                // Slot 0 holds the even row (m = 0 or 2) and slot 1 the
+                // odd row (m = 1 or 3). When an m = 3 row meets an m = 0
+                // row, the odd row ends one RE-pass and the even row
+                // starts the next.
+                pair_split = valid[0] && (index[1] == 1'b0) && valid[ROWS-1] && (index[2*ROWS-1] == 1'b1);
+                even_taken = valid[0] && !pair_split;
+                first_row = even_taken && (index[1] == 1'b0);
+                even_twist = {index[1], 1'b0} * kx;
+                odd_twist = {index[2*ROWS-1], 1'b1} * kx;
+                // {even negate, even used, odd swap, odd negate, odd used, clear, restart from the even row}
+                control[CONTROL*tags +: CONTROL] = {even_twist[1], even_taken, odd_twist[0], (part == 0) ? odd_twist[1] : odd_twist[0] ^ odd_twist[1], valid[ROWS-1], first_row, pair_split};
+                if (tags == 0)
+                    finish = valid[ROWS-1] && (index[2*ROWS-1] == 1'b1);
             end
         end
     end
 
-    // Four copies of the controls per accumulator half, one for each five or
-    // six of its 21 bits. The I and Q words share bits, so they are copied
+    // Five copies of the controls per accumulator half, each for four or five
+    // of its 21 bits. The I and Q words share bits, so they are copied
     // apart, or synthesis would merge the equal bits.
-    localparam PARTS = 4;
+    localparam PARTS = 5;
 
     wire [2*PARTS*CONTROL*16-1:0] cell_control;
 
     genvar column;
     genvar side;
+    genvar pair;
     generate
         for (column = 0; column < 4; column = column + 1) begin : control_copies
             for (side = 0; side < 2; side = side + 1) begin : sides
-                wire [4*PARTS*CONTROL-1:0] copies;
+                for (pair = 0; pair < 2; pair = pair + 1) begin : pairs
+                    wire [2*PARTS*CONTROL-1:0] copies;
 
-                ulbf_replica #(.WIDTH(CONTROL), .COPIES(4*PARTS)) side_copies (
-                    .clk    (clk),
-                    .value  (control[2*CONTROL*column + CONTROL*side +: CONTROL]),
-                    .copies (copies)
-                );
+                    ulbf_replica #(.WIDTH(CONTROL), .COPIES(2*PARTS)) side_copies (
+                        .clk    (clk),
+                        .value  (control[CONTROL*(4*column + 2*side + pair) +: CONTROL]),
+                        .copies (copies)
+                    );
 
-                genvar ky;
-                for (ky = 0; ky < 4; ky = ky + 1) begin : targets
-                    assign cell_control[2*PARTS*CONTROL*(4*column + ky) + PARTS*CONTROL*side +: PARTS*CONTROL] = copies[PARTS*CONTROL*ky +: PARTS*CONTROL];
+                    genvar ky;
+                    for (ky = 2*pair; ky < 2*pair + 2; ky = ky + 1) begin : targets
+                        assign cell_control[2*PARTS*CONTROL*(4*column + ky) + PARTS*CONTROL*side +: PARTS*CONTROL] = copies[PARTS*CONTROL*(ky - 2*pair) +: PARTS*CONTROL];
+                    end
                 end
             end
         end
@@ -179,7 +183,8 @@ module ulbf_spatial_dft #(
 
             for (half = 0; half < 2; half = half + 1) begin : halves
                 // Each control bit spread over the 21 bits, one copy for
-                // each five or six bits, the lowest copy for the carry in
+                // bits 0 to 3 and the carry in, and one each for bits 4 to 7,
+                // 8 to 11, 12 to 15 and 16 to 20
                 wire [PARTS*CONTROL-1:0] parts = cell_control[2*PARTS*CONTROL*beam + PARTS*CONTROL*half +: PARTS*CONTROL];
                 wire [CONTROL-1:0] low = parts[CONTROL-1:0];
                 wire [21*CONTROL-1:0] spread;
@@ -188,7 +193,9 @@ module ulbf_spatial_dft #(
                 genvar position;
                 for (flag = 0; flag < CONTROL; flag = flag + 1) begin : spreads
                     for (position = 0; position < 21; position = position + 1) begin : positions
-                        assign spread[21*flag + position] = parts[CONTROL*(PARTS*position/21) + flag];
+                        localparam PART = (position < 16) ? position / 4 : 4;
+
+                        assign spread[21*flag + position] = parts[CONTROL*PART + flag];
                     end
                 end
 

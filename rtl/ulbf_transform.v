@@ -122,8 +122,8 @@ module ulbf_transform #(
 
     // Ramp lanes
     wire [272*ROWS-1:0] rows;
-    wire [8*ROWS-1:0]   row_valid;
-    wire [16*ROWS-1:0]  row_index;
+    wire [16*ROWS-1:0]  row_valid;
+    wire [32*ROWS-1:0]  row_index;
 
     ulbf_ramp_lanes #(.LANES(LANES), .ROWS(ROWS)) lanes (
         .clk              (clk),
