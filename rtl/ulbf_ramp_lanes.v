@@ -4,8 +4,8 @@
 // the next group. Products are written straight into two row buffers, one
 // per row parity, and a row goes to the DFT once its last column is in. At
 // LANES = 4 a group is one row and both gearboxes reduce to wires. Each row
-// goes out twice, as the DFT's beams 0 and 2 and its beams 1 and 3 each take
-// their own register copy at LANES = 4.
+// goes out four times, as each of the DFT's four beams takes its own
+// register copy at LANES = 4.
 module ulbf_ramp_lanes #(
     parameter LANES = 4,
     parameter ROWS = (LANES + 3) / 4
@@ -27,7 +27,7 @@ module ulbf_ramp_lanes #(
     input  wire [1:0]           group_done,
     input  wire [1:0]           group_high,
 
-    output wire [272*ROWS-1:0]  rows,
+    output wire [544*ROWS-1:0]  rows,
     output wire [16*ROWS-1:0]   row_valid,
     output wire [32*ROWS-1:0]   row_index
 );
@@ -247,8 +247,8 @@ module ulbf_ramp_lanes #(
 
     generate
         if (LANES == 4) begin : direct_rows
-            // One row per group, in lane order, in two copies
-            ulbf_replica #(.WIDTH(136), .COPIES(2)) row_copies (
+            // One row per group, in lane order, in four copies
+            ulbf_replica #(.WIDTH(136), .COPIES(4)) row_copies (
                 .clk    (clk),
                 .value  (products),
                 .copies (rows)
@@ -347,9 +347,9 @@ module ulbf_ramp_lanes #(
                     assign row[HIGH-1:LOW] = odd_copies[part] ? buffers[136+HIGH-1:136+LOW] : buffers[HIGH-1:LOW];
                 end
 
-                assign rows = {row, row};
+                assign rows = {4{row}};
             end else begin : double
-                assign rows = {buffers[271:136], buffers[271:136], buffers[135:0], buffers[135:0]};
+                assign rows = {{4{buffers[271:136]}}, {4{buffers[135:0]}}};
             end
         end
     endgenerate

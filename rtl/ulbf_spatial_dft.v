@@ -10,7 +10,7 @@ module ulbf_spatial_dft #(
     input  wire                 clk,
     input  wire                 reset,
     input  wire                 scan_en,
-    input  wire [272*ROWS-1:0]  rows,
+    input  wire [544*ROWS-1:0]  rows,
     input  wire [16*ROWS-1:0]   row_valid,
     input  wire [32*ROWS-1:0]   row_index,
     output wire [672*ROWS-1:0]  holding
@@ -39,9 +39,8 @@ module ulbf_spatial_dft #(
             wire [151:0] row_beams;
 
             ulbf_row_dft row_dft (
-                .row      (rows[272*slot +: 136]),
-                .row_copy (rows[272*slot + 136 +: 136]),
-                .beams    (row_beams)
+                .rows  (rows[544*slot +: 544]),
+                .beams (row_beams)
             );
 
             ulbf_replica #(.WIDTH(152), .COPIES(2)) beam_copies (

@@ -121,7 +121,7 @@ module ulbf_transform #(
     );
 
     // Ramp lanes
-    wire [272*ROWS-1:0] rows;
+    wire [544*ROWS-1:0] rows;
     wire [16*ROWS-1:0]  row_valid;
     wire [32*ROWS-1:0]  row_index;
 
