@@ -45,7 +45,7 @@ switch $::env(CHECK_DEMO) {
         # if the replication had been left out.
         set copies {}
         foreach instance [$block getInsts] {
-            if {[string match {compute_reset_tree.replica*} [$instance getName]]} {
+            if {[string match {compute_reset_tree.tree.replica*} [$instance getName]]} {
                 lappend copies $instance
             }
         }

@@ -33,35 +33,21 @@ module amalthea_ulbf #(
     // Each unit gets its own copy, the output reorder two, and builds its own
     // local copies from it, so every register of the front end sees the
     // reset at the same cycle.
-    wire       compute_reset_root;
     wire [8:0] compute_reset;
 
-    ulbf_reset_sync compute_reset_sync (
+    ulbf_reset_sync #(.COPIES(9)) compute_reset_tree (
         .clk     (clk),
         .reset_n (rst_n),
-        .reset   (compute_reset_root)
-    );
-
-    ulbf_replica #(.WIDTH(1), .COPIES(9)) compute_reset_tree (
-        .clk    (clk),
-        .value  (compute_reset_root),
-        .copies (compute_reset)
+        .reset   (compute_reset)
     );
 
     // Ring reset tree
-    wire       ring_reset_root;
     wire [1:0] ring_reset;
 
-    ulbf_reset_sync ring_reset_sync (
+    ulbf_reset_sync #(.COPIES(2)) ring_reset_tree (
         .clk     (ring_clk),
         .reset_n (ring_rst_n),
-        .reset   (ring_reset_root)
-    );
-
-    ulbf_replica #(.WIDTH(1), .COPIES(2)) ring_reset_tree (
-        .clk    (ring_clk),
-        .value  (ring_reset_root),
-        .copies (ring_reset)
+        .reset   (ring_reset)
     );
 
     // Antenna input

@@ -1,8 +1,11 @@
-// Reset synchronizer: active-low pin in, active-high synchronous reset out
-module ulbf_reset_sync (
-    input  wire clk,
-    input  wire reset_n,
-    output wire reset
+// Reset synchronizer: active-low pin in, active-high synchronous reset out,
+// in COPIES register copies for the units behind it
+module ulbf_reset_sync #(
+    parameter COPIES = 1
+) (
+    input  wire              clk,
+    input  wire              reset_n,
+    output wire [COPIES-1:0] reset
 );
 
     // No ASAP7 scan flop has an asynchronous reset, so the pin is sampled
@@ -16,6 +19,10 @@ module ulbf_reset_sync (
         second_stage <= first_stage;
     end
 
-    assign reset = second_stage;
+    ulbf_replica #(.WIDTH(1), .COPIES(COPIES)) tree (
+        .clk    (clk),
+        .value  (second_stage),
+        .copies (reset)
+    );
 
 endmodule
