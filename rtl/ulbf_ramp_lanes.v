@@ -3,7 +3,9 @@
 // the part of a row that does not fit waits in the remainder register for
 // the next group. Products are written straight into two row buffers, one
 // per row parity, and a row goes to the DFT once its last column is in. At
-// LANES = 4 a group is one row and both gearboxes reduce to wires.
+// LANES = 4 a group is one row and both gearboxes reduce to wires. Each row
+// goes out four times, as each of the DFT's four beams takes its own
+// register copy at LANES = 4.
 module ulbf_ramp_lanes #(
     parameter LANES = 4,
     parameter ROWS = (LANES + 3) / 4
@@ -25,9 +27,9 @@ module ulbf_ramp_lanes #(
     input  wire [1:0]           group_done,
     input  wire [1:0]           group_high,
 
-    output wire [136*ROWS-1:0]  rows,
-    output wire [8*ROWS-1:0]    row_valid,
-    output wire [16*ROWS-1:0]   row_index
+    output wire [544*ROWS-1:0]  rows,
+    output wire [16*ROWS-1:0]   row_valid,
+    output wire [32*ROWS-1:0]   row_index
 );
 
     // Arrival stage, the cycle the rows are on window_data
@@ -200,25 +202,43 @@ module ulbf_ramp_lanes #(
     );
 
     // Finished rows and their m, one copy for each half (I or Q) of each
-    // column of accumulators
-    wire [31:0] finished;
-
-    ulbf_replica #(.WIDTH(4), .COPIES(8)) finished_copies (
-        .clk    (clk),
-        .value  ({product_high, product_done}),
-        .copies (finished)
-    );
-
+    // pair of accumulators in a column
     genvar copy;
     generate
-        for (copy = 0; copy < 8; copy = copy + 1) begin : finished_tags
-            wire [1:0] done = finished[4*copy +: 2];
-            wire [1:0] high = finished[4*copy+2 +: 2];
+        if (ROWS == 1) begin : single_tags
+            // At most one row finishes a cycle, and its m is decoded as it is
+            // registered. Only the first copy's valid flag is read, by the
+            // accumulate and hold flags, so it is registered once.
+            wire        valid;
+            wire [31:0] indices;
 
-            if (ROWS == 1) begin : single
-                assign row_valid[copy] = done[0] || done[1];
-                assign row_index[2*copy +: 2] = {high[done[1]], done[1]};
-            end else begin : double
+            ulbf_replica #(.WIDTH(1), .COPIES(1)) valid_copy (
+                .clk    (clk),
+                .value  (product_done[0] || product_done[1]),
+                .copies (valid)
+            );
+
+            ulbf_replica #(.WIDTH(2), .COPIES(16)) index_copies (
+                .clk    (clk),
+                .value  ({product_high[product_done[1]], product_done[1]}),
+                .copies (indices)
+            );
+
+            assign row_valid = {16{valid}};
+            assign row_index = indices;
+        end else begin : double_tags
+            wire [63:0] finished;
+
+            ulbf_replica #(.WIDTH(4), .COPIES(16)) finished_copies (
+                .clk    (clk),
+                .value  ({product_high, product_done}),
+                .copies (finished)
+            );
+
+            for (copy = 0; copy < 16; copy = copy + 1) begin : finished_tags
+                wire [1:0] done = finished[4*copy +: 2];
+                wire [1:0] high = finished[4*copy+2 +: 2];
+
                 assign row_valid[2*copy +: 2] = done;
                 assign row_index[4*copy +: 4] = {high[1], 1'b1, high[0], 1'b0};
             end
@@ -227,13 +247,12 @@ module ulbf_ramp_lanes #(
 
     generate
         if (LANES == 4) begin : direct_rows
-            // One row per group, in lane order
-            reg [135:0] row_register;
-
-            always @(posedge clk)
-                row_register <= products;
-
-            assign rows = row_register;
+            // One row per group, in lane order, in four copies
+            ulbf_replica #(.WIDTH(136), .COPIES(4)) row_copies (
+                .clk    (clk),
+                .value  (products),
+                .copies (rows)
+            );
         end else begin : row_buffers
             // Row buffers by parity, each column written by whichever lane
             // holds it in this group. The lane of each column is decoded a
@@ -311,7 +330,8 @@ module ulbf_ramp_lanes #(
 
             if (ROWS == 1) begin : single
                 // At most one row finishes a cycle, chosen by its parity
-                wire [16:0] odd_copies;
+                wire [16:0]  odd_copies;
+                wire [135:0] row;
 
                 ulbf_replica #(.WIDTH(1), .COPIES(17)) select_copies (
                     .clk    (clk),
@@ -324,10 +344,12 @@ module ulbf_ramp_lanes #(
                     localparam LOW = 8 * part;
                     localparam HIGH = 8 * (part + 1);
 
-                    assign rows[HIGH-1:LOW] = odd_copies[part] ? buffers[136+HIGH-1:136+LOW] : buffers[HIGH-1:LOW];
+                    assign row[HIGH-1:LOW] = odd_copies[part] ? buffers[136+HIGH-1:136+LOW] : buffers[HIGH-1:LOW];
                 end
+
+                assign rows = {4{row}};
             end else begin : double
-                assign rows = buffers;
+                assign rows = {{4{buffers[271:136]}}, {4{buffers[135:0]}}};
             end
         end
     endgenerate
