@@ -152,10 +152,12 @@ $(BUILD_DIR)/eco_final.odb: $(STAMPS)/eco.sum
 eco: $(BUILD_DIR)/eco_final.odb
 
 # Sign-off
-# Both run, and either failing fails the target.
+# Both run, and either failing fails the target. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD_DIR)/eco_final.odb
 	@status=0; \
-	signoff run -j $(THREADS) signoff/amalthea_ulbf.toml --out build/signoff/amalthea_ulbf || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/amalthea_ulbf.toml --out build/signoff/amalthea_ulbf || status=1; \
 	$(MAKE) own-checks CHECK_DB=$(BUILD_DIR)/eco_final.odb || status=1; \
 	exit $$status
 
