@@ -140,7 +140,6 @@ $(BUILD_DIR)/final.odb: $(STAMPS)/finish.sum
 finish gds: $(BUILD_DIR)/final.odb
 
 # Scripted ECO on the routed block, finished and streamed again
-# Sign-off's own parasitics are read when an earlier run left them.
 $(STAMPS)/eco.sum: $(BUILD_DIR)/final.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/finish.tcl flow/stream_gds.py $(LATE),Synthesis|Corners|Clock tree|Routing layers|Global routing|Detailed routing|ECO|Finishing)
 

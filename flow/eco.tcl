@@ -9,30 +9,11 @@ read_propagated_constraints
 remove_fillers
 
 # Parasitics
-# Sign-off's extraction is used when a run has left it for both corners,
-# else the routed wires are extracted here.
-source $platform_dir/setRC.tcl
-set spef_dir build/signoff/$design/parasitics
-set spef_files [dict create]
-foreach path [glob -nocomplain $spef_dir/*.spef] {
-    set name [string tolower [file rootname [file tail $path]]]
-    if {[regexp {ss|slow} $name]} {
-        dict set spef_files ss $path
-    } elseif {[regexp {ff|fast} $name]} {
-        dict set spef_files ff $path
-    }
-}
-if {[dict size $spef_files] == [llength $corners]} {
-    dict for {corner path} $spef_files {
-        puts "parasitics for $corner from $path"
-        read_spef -corner $corner $path
-    }
-} else {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-}
+extract_routed_parasitics $build_dir/eco_start.spef
 report_corner_timing $report_dir/eco_start.txt "ECO start, routed parasitics"
 
 # Layers
+source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {

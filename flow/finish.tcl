@@ -23,8 +23,7 @@ write_db $build_dir/$final_name.odb
 write_def $build_dir/$final_name.def
 
 # Reports
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed_parasitics $build_dir/$final_name.spef
 report_corner_timing $report_dir/${final_name}_timing.txt "Routed, extracted parasitics"
 tee -file $report_dir/${final_name}_area.txt -quiet { report_design_area }
 set counts [dict create]
