@@ -131,7 +131,7 @@ detail-route: $(BUILD_DIR)/9_route.odb
 
 # Filler, database, DEF and GDS
 $(STAMPS)/finish.sum: $(BUILD_DIR)/9_route.odb FORCE
-	$(call stamp,$< flow/finish.tcl flow/stream_gds.py $(LATE),Corners|Finishing)
+	$(call stamp,$< flow/finish.tcl flow/stream_gds.py flow/routed_common.tcl $(LATE),Corners|Finishing)
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/finish.sum
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
@@ -141,7 +141,7 @@ finish gds: $(BUILD_DIR)/final.odb
 
 # Scripted ECO on the routed block, finished and streamed again
 $(STAMPS)/eco.sum: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/finish.tcl flow/stream_gds.py $(LATE),Synthesis|Corners|Clock tree|Routing layers|Global routing|Detailed routing|ECO|Finishing)
+	$(call stamp,$< flow/eco.tcl flow/finish.tcl flow/stream_gds.py flow/routed_common.tcl $(LATE),Synthesis|Corners|Clock tree|Routing layers|Global routing|Detailed routing|ECO|Finishing)
 
 $(BUILD_DIR)/eco_final.odb: $(STAMPS)/eco.sum
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)

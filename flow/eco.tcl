@@ -1,11 +1,13 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/late_common.tcl
+source flow/routed_common.tcl
 set_thread_count $threads
 
 read_corner_libraries
 read_db $build_dir/final.odb
 read_propagated_constraints
+time_scan_input_hold
 remove_fillers
 
 # Parasitics

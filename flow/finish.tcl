@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/late_common.tcl
+source flow/routed_common.tcl
 set_thread_count $threads
 
 set source_db [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "$build_dir/9_route.odb"}]

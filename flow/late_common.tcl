@@ -26,19 +26,6 @@ proc read_propagated_constraints {} {
     set_propagated_clock [all_clocks]
 }
 
-# Routed parasitics
-# Extracted straight into a session with two corners, the wires reached
-# neither corner's timing in full (hold read -47 ps where it is -4). The
-# SPEF is written and read back for each corner instead.
-proc extract_routed_parasitics {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach corner $::corners {
-        read_spef -corner $corner $spef
-    }
-}
-
 proc report_corner_timing {file title} {
     tee -file $file -quiet [list puts $title]
     tee -file $file -append -quiet { report_worst_slack -max -digits 1 }
