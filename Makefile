@@ -141,7 +141,7 @@ finish gds: $(BUILD_DIR)/final.odb
 
 # Scripted ECO on the routed block, finished and streamed again
 $(STAMPS)/eco.sum: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/finish.tcl flow/stream_gds.py flow/routed_common.tcl $(LATE),Synthesis|Corners|Clock tree|Routing layers|Global routing|Detailed routing|Finishing)
+	$(call stamp,$< flow/eco.tcl flow/finish.tcl flow/stream_gds.py flow/routed_common.tcl $(LATE),Synthesis|Placement|Corners|Clock tree|Routing layers|Global routing|Detailed routing|Finishing)
 
 $(BUILD_DIR)/eco_final.odb: $(STAMPS)/eco.sum
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)

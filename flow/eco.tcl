@@ -33,6 +33,23 @@ foreach instance [$block getInsts] {
 global_route -start_incremental
 restrict_repair_cells
 
+# Port buffers
+# buffer_ports at placement leaves out inputs that case analysis holds,
+# such as scan_en, and every switching port needs a buffer before logic.
+set dbu [$block getDbUnitsPerMicron]
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
+    set net [$term getNet]
+    set masters [lmap pin [$net getITerms] {[[$pin getInst] getMaster] getName}]
+    if {![llength [lsearch -all -inline -not $masters BUF*]]} continue
+    set box [$term getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name [$term getName]_port_buffer \
+        -net_name [$term getName]_port_net -location [list $x $y]
+    puts "port buffer on [$term getName]"
+}
+
 repair_design
 repair_setup_and_hold
 
