@@ -24,7 +24,7 @@ all: place
 # so an unchanged checkpoint from an earlier stage stops the rebuild there.
 # Each stamp holds the hashes of the stage's files, of the sections of
 # flow/settings.tcl that it reads, the thread count and the design files.
-SECTIONS := Design and kit|Synthesis|Floorplan|Scan|Power grid|Placement|Routing layers|Corners|Clock tree|Global routing|Detailed routing|Finishing
+SECTIONS := Design and kit|Synthesis|Floorplan|Scan|Power grid|Placement|Routing layers|Corners|Clock tree|Global routing|Detailed routing|ECO|Finishing
 settings = awk '/^\# ($(SECTIONS))$$/ { keep = ($$0 ~ /^\# (Design and kit|$(1))$$/) } keep' flow/settings.tcl
 
 define stamp
@@ -141,7 +141,7 @@ finish gds: $(BUILD_DIR)/final.odb
 
 # Scripted ECO on the routed block, finished and streamed again
 $(STAMPS)/eco.sum: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/finish.tcl flow/stream_gds.py flow/routed_common.tcl $(LATE),Synthesis|Placement|Corners|Clock tree|Routing layers|Global routing|Detailed routing|Finishing)
+	$(call stamp,$< flow/eco.tcl flow/finish.tcl flow/stream_gds.py flow/routed_common.tcl $(LATE),Synthesis|Placement|Corners|Clock tree|Routing layers|Global routing|Detailed routing|ECO|Finishing)
 
 $(BUILD_DIR)/eco_final.odb: $(STAMPS)/eco.sum
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)

@@ -50,6 +50,59 @@ foreach term [$block getBTerms] {
     puts "port buffer on [$term getName]"
 }
 
+# Slow clock leaves
+# A leaf that spans the column of port registers along the west edge gave
+# 64 ps of clock slew at typical, against 60. Its farther half of the sinks
+# moves to a copy of the leaf buffer at their centre, fed from the same
+# net, so their insertion delay stays about the same.
+set leaf_slews [dict create]
+foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || ![string match clknet_leaf* [$net getName]]} continue
+    set slew [get_property $pin slew_max]
+    if {![dict exists $leaf_slews [$net getName]] || $slew > [dict get $leaf_slews [$net getName]]} {
+        dict set leaf_slews [$net getName] $slew
+    }
+}
+set split_nets {}
+dict for {name slowest} $leaf_slews {
+    if {$slowest <= $clock_leaf_slew_ps} continue
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set sinks [lsearch -all -inline -not -exact [$net getITerms] $driver]
+
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set ranked {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $sink $x $y]
+    }
+    set far [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+    set x_sum 0
+    set y_sum 0
+    foreach entry $far {
+        incr x_sum [lindex $entry 2]
+        incr y_sum [lindex $entry 3]
+    }
+    set leaf [$driver getInst]
+    set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split]
+    $copy setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach entry $far {
+        set sink [lindex $entry 1]
+        $sink disconnect
+        $sink connect $copy_net
+    }
+    lappend split_nets $net
+    puts [format "clock leaf %s split, %d of %d sinks moved, slowest sink %.1f ps" [$net getName] \
+        [llength $far] [llength $sinks] $slowest]
+}
+global_connect
+
 repair_design
 repair_setup_and_hold
 
@@ -86,6 +139,9 @@ foreach name [dict keys $before] {
     if {[$block findInst $name] eq "NULL"} {
         puts "removed in the ECO: $name"
     }
+}
+foreach net $split_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]

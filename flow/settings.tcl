@@ -139,6 +139,11 @@ set route_layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 # Detailed routing
 set route_iterations 64
 
+# ECO
+# Sign-off holds clock pins to 60 ps of slew at typical, where slews are
+# about 0.8 of those at SS.
+set clock_leaf_slew_ps 68
+
 # Finishing
 set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 set layer_map $platform_dir/KLayout/asap7.lyt
