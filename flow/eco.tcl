@@ -36,12 +36,13 @@ restrict_repair_cells
 # Port buffers
 # buffer_ports at placement leaves out inputs that case analysis holds,
 # such as scan_en, and every switching port needs a buffer before logic.
+# Hold repair has put delay cells behind many ports, which count as buffers.
 set dbu [$block getDbUnitsPerMicron]
 foreach term [$block getBTerms] {
     if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
     set net [$term getNet]
     set masters [lmap pin [$net getITerms] {[[$pin getInst] getMaster] getName}]
-    if {![llength [lsearch -all -inline -not $masters BUF*]]} continue
+    if {![llength [lsearch -all -inline -not -regexp $masters {^(BUF|HB)}]]} continue
     set box [$term getBBox]
     set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
     set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
