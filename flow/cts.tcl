@@ -95,6 +95,7 @@ global_connect
 
 # Timing after the tree
 read_propagated_constraints
+time_scan_input_hold
 estimate_parasitics -placement
 report_corner_timing $report_dir/cts_tree.txt "Clock tree built, before repair, placement parasitics"
 

@@ -26,6 +26,16 @@ proc read_propagated_constraints {} {
     set_propagated_clock [all_clocks]
 }
 
+# Scan input hold
+# The functional constraints leave the scan inputs' hold untimed, while
+# shift mode times it from the mean clock arrival, where the short path to
+# each chain's first flop missed by up to 80 ps after routing. Every repair
+# after the tree sees those paths as shift mode does.
+proc time_scan_input_hold {} {
+    unset_path_exceptions -hold -from [get_ports scan_in*]
+    set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_in*]
+}
+
 proc report_corner_timing {file title} {
     tee -file $file -quiet [list puts $title]
     tee -file $file -append -quiet { report_worst_slack -max -digits 1 }
@@ -81,8 +91,12 @@ proc stream_gds {name} {
 # Setup repair may use SLVT. Hold repair gets the kit's delay cells and no
 # plain buffer, since it otherwise strings BUFx2 cells (about 25 ps each at
 # SS) and runs out of its buffer budget. Paths short of setup slack are left
-# to the next stage rather than broken for setup.
-proc repair_setup_and_hold {} {
+# to the next stage rather than broken for setup. The hold margin can be
+# given, since routing takes some hold slack away.
+proc repair_setup_and_hold {{hold_margin_ps ""}} {
+    if {$hold_margin_ps eq ""} {
+        set hold_margin_ps $::hold_margin_ps
+    }
     restrict_repair_cells
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     foreach pattern $::dont_use_cells {
@@ -91,7 +105,7 @@ proc repair_setup_and_hold {} {
     repair_timing -setup -setup_margin $::setup_margin_ps -repair_tns 100
     set_dont_use [get_lib_cells BUF*]
     unset_dont_use [get_lib_cells $::hold_cells]
-    repair_timing -hold -hold_margin $::hold_margin_ps -max_buffer_percent $::hold_buffer_percent
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $::hold_buffer_percent
     unset_dont_use [get_lib_cells BUF*]
     restrict_repair_cells
 }

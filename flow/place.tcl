@@ -22,8 +22,14 @@ repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_$flavour_tag
 
 # Port buffers
 # Every switching port gets a buffer between it and the logic. The clocks
-# and scan_en, which case analysis holds, are left out by buffer_ports.
+# and scan_en, which case analysis holds, are left out by buffer_ports;
+# scan_en gets its buffer by hand, and the clocks get theirs in the tree.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set scan_en_box [[[ord::get_db_block] findBTerm scan_en] getBBox]
+set scan_en_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port_buffer -net_name scan_en_port_net \
+    -location [list [expr {double([$scan_en_box xMin] + [$scan_en_box xMax]) / 2 / $scan_en_dbu}] \
+                    [expr {double([$scan_en_box yMin] + [$scan_en_box yMax]) / 2 / $scan_en_dbu}]]
 
 # Electrical repair
 # scan_en is held low for timing, which hides its net from repair. It is
