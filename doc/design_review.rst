@@ -140,7 +140,11 @@ block specification holds the fixes. No requirement was eased.
        scan chain is stitched.
      - low
      - Replicas take at most 23 functional loads, and the fanout script
-       counts the scan input.
+       counts the scan input. The first clock-tree database still had 53
+       register outputs over 24, because a replicated select drives its
+       muxes in both polarities once synthesis adds the inverters. The
+       replica groups are now sized by cell loads after synthesis, at most
+       20 before the scan input.
      - ``flow/check_fanout.tcl`` on the routed database
    * - B5
      - The 4 um channel kept as a fallback has about 256 vertical tracks for
