@@ -135,9 +135,12 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # M2 carries most of the pin access and the row rails' via landings, so it
 # keeps the most spare room for detailed routing.
 set route_layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-# Hold slack fell from +2.9 ps at global route to -9.1 ps once routed and
-# extracted, and one data pin's slew rose to 336 ps against 320.
-set route_hold_margin_ps 20
+# Hold slack fell by 7 to 12 ps from global route to the extracted routed
+# layout, worst at the SRAM write data, and one data pin's slew rose to 336
+# ps against 320. A hold margin of 20 ps on every endpoint took 7,041 more
+# delay cells, so only the SRAM inputs get more: their hold uncertainty is
+# the constraints' 8 ps plus 15 ps during repair.
+set route_sram_hold_uncertainty_ps 23
 set route_slew_margin_percent 10
 
 # Detailed routing
