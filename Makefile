@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -exit
 COMMON := flow/common.tcl constraints/func.sdc
 LATE := $(COMMON) flow/late_common.tcl
 
-.PHONY: all synth floorplan scan pdn global-place place cts global-route detail-route finish eco gds signoff own-checks \
+.PHONY: all synth floorplan scan pdn global-place place cts global-route detail-route finish eco gds views signoff own-checks \
 	check-floorplan check-floorplan-demo early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -149,6 +149,26 @@ $(BUILD_DIR)/eco_final.odb: $(STAMPS)/eco.sum
 	$(PYTHON_EXE) flow/cell_report.py $(REPORTS)/eco_final_cells_raw.txt "Cells after the ECO" > $(REPORTS)/eco_final_cells.txt
 
 eco: $(BUILD_DIR)/eco_final.odb
+
+# Hand-off views of the final layout
+# VIEWS_DB and VIEWS_SPEF name another layout to try them on, with make's -o
+# on that database so that its stage does not run again. With VIEWS_SPEF
+# empty the wires are estimated from placement, and with VIEWS_GDS empty no
+# GDS is copied.
+VIEWS_DB ?= $(BUILD_DIR)/eco_final.odb
+VIEWS_SPEF ?= $(BUILD_DIR)/eco_final.spef
+VIEWS_GDS ?= $(BUILD_DIR)/eco_final.gds
+VIEWS_DIR := $(BUILD_DIR)/views
+export VIEWS_DB VIEWS_SPEF
+
+views: $(VIEWS_DB)
+	@mkdir -p $(VIEWS_DIR) $(LOGS) $(REPORTS)
+	$(call run,views_ss,VIEWS_CORNER=ss $(OPENROAD) flow/views.tcl)
+	$(call run,views_ff,VIEWS_CORNER=ff $(OPENROAD) flow/views.tcl)
+	$(call run,views_func,VIEWS_MODE=func $(OPENROAD) flow/views_constraints.tcl)
+	$(call run,views_shift,VIEWS_MODE=shift $(OPENROAD) flow/views_constraints.tcl)
+	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS_DIR)/amalthea_ulbf.gds)
+	$(if $(VIEWS_SPEF),cp $(VIEWS_SPEF) $(VIEWS_DIR)/amalthea_ulbf.spef)
 
 # Sign-off
 # Both run, and either failing fails the target. SIGNOFF_FLAGS=--record
