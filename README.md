@@ -69,6 +69,7 @@ Verilog, KLayout and Python 3, with the ASAP7 platform under `$FLOW_HOME`.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | the flow to GDS with the ECO stage, the whole `signoff run` and the project's own scripts (`make own-checks`, from `flow/checks.mk`) |
+| `make views` | writes the GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF and the SDC of `func` and `shift` of the layout after the ECO into `build/amalthea_ulbf/views/` |
 
 Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [design review](doc/design_review.rst),
