@@ -11,7 +11,10 @@ time_scan_input_hold
 remove_fillers
 
 # Parasitics
-extract_routed_parasitics $build_dir/eco_start.spef
+# Extraction drops the router's patches, which the ECO's detailed route then
+# found as 627,657 markers in its first pass. The finish stage's SPEF of the
+# same database is read instead.
+read_routed_parasitics $build_dir/final.spef
 report_corner_timing $report_dir/eco_start.txt "ECO start, routed parasitics"
 
 # Layers

@@ -8,6 +8,10 @@ proc extract_routed_parasitics {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
+    read_routed_parasitics $spef
+}
+
+proc read_routed_parasitics {spef} {
     foreach corner $::corners {
         read_spef -corner $corner $spef
     }
