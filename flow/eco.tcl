@@ -55,10 +55,14 @@ foreach term [$block getBTerms] {
 }
 
 # Slow clock leaves
-# A leaf that spans the column of port registers along the west edge gave
-# 64 ps of clock slew at typical, against 60. Its farther half of the sinks
-# moves to a copy of the leaf buffer at their centre, fed from the same
-# net, so their insertion delay stays about the same.
+# The leaves that carry the register files' clock pins, which the tree stage
+# hangs on the nearest leaf, gave up to 64 ps of clock slew at typical,
+# against 60. The SRAM clock pins of a slow leaf move to a copy of the leaf
+# buffer beside them, fed from the same net, so that the registers keep the
+# leaf as it was built. A slow leaf without SRAM pins gives its farther half
+# of the sinks to the copy instead. Moving the farther half of every slow
+# leaf put the SRAM pins and some port registers on the copy, whose clock
+# then reached them with 78 ps of slew at typical.
 set leaf_slews [dict create]
 foreach pin [all_registers -clock_pins] {
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -81,7 +85,15 @@ dict for {name slowest} $leaf_slews {
         lassign [$sink getAvgXY] found x y
         lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $sink $x $y]
     }
-    set far [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+    set far {}
+    foreach entry $ranked {
+        if {[[[[lindex $entry 1] getInst] getMaster] isBlock]} {
+            lappend far $entry
+        }
+    }
+    if {![llength $far]} {
+        set far [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+    }
     set x_sum 0
     set y_sum 0
     foreach entry $far {
