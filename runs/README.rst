@@ -4,9 +4,13 @@ Runs
 Each row is one run of the flow on the RTL of the commit named. Placement
 timing is at SS with ideal clocks, placement parasitics and the functional
 constraints (5% derates, 28 ps setup and 8 ps hold uncertainty). Hold is
-before any hold repair, which belongs to the clock tree stage. Cells count
-every standard cell and macro in the database, taps included. Overflow and
-DRC do not apply before routing. Runs use 8 threads unless the table says
+before any hold repair, which belongs to the clock tree stage. From the clock
+tree on, timing is the flow's own report with both corners loaded: setup at
+SS, hold as the worse of SS and FF, with propagated clocks and, once routed,
+extracted parasitics. The rows that name sign-off give its figures instead.
+Cells count every standard cell and macro in the database, taps included
+and filler left out. DRC is the router's marker count. Overflow and DRC do
+not apply before routing. Runs use 8 threads unless the table says
 otherwise.
 
 .. list-table::
@@ -93,6 +97,66 @@ otherwise.
      - n/a
      - not counted
      - not counted
+   * - route-1
+     - ``0bdbb3d``
+     - detailed route and finish; sign-off of the layout before the ECO
+     - +6.2
+     - 0.0
+     - -4.2 / -45.8
+     - 0
+     - 0
+     - 56,874
+     - not counted
+   * - route-2
+     - ``9696346``
+     - detailed route and finish; the ECO's detailed route did not end
+     - +15.7
+     - 0.0
+     - -9.1 / -108.3
+     - 0
+     - 0
+     - 57,186
+     - not counted
+   * - groute-2
+     - ``04a2e1b``
+     - global route and repair with 20 ps of hold margin; stopped
+     - -2.7
+     - -4.5
+     - +14.9 / 0.0
+     - 0
+     - n/a
+     - 63,614
+     - not counted
+   * - route-3
+     - ``047ecfb``, from an empty folder
+     - detailed route and finish
+     - +15.4
+     - 0.0
+     - -5.0 / -11.0
+     - 0
+     - 0
+     - 57,094
+     - 20,426, 60%
+   * - route-3, ECO 1
+     - ``29d73ca``
+     - ECO, whole sign-off run and own scripts
+     - +15.3 (sign-off)
+     - 0.0 (sign-off)
+     - -12.4 / -17.1 (sign-off, FF)
+     - 0
+     - 0
+     - 57,316
+     - 20,449, 60%
+   * - route-3, ECO 2
+     - ``e6491a6``
+     - ECO, whole sign-off run and own scripts
+     - +15.4 (sign-off)
+     - 0.0 (sign-off)
+     - +4.2 / 0.0 (sign-off, FF)
+     - 0
+     - 0
+     - 57,315
+     - 20,449, 60%
 
 Records of the runs that decided something:
 
@@ -102,6 +166,13 @@ Records of the runs that decided something:
   count that sets LANES, and the setup repair at placement.
 - ``2026-12-22-first-pass.rst``: the power grid, the clock tree and global
   route, the project's own scripts on the clock-tree database, and the
-  detailed routing that has not finished yet.
+  detailed routing that had not finished then.
+- ``2026-12-22-routed.rst``: the routed runs, the ECO, the whole sign-off
+  run and the project's own scripts on the routed layout.
 
-``place.png`` is the placed layout of place-4.
+``place.png`` is the placed layout of place-4, and ``route.png`` the routed
+layout of route-3 before the ECO, as the finish stage draws it
+(``flow/stream_gds.py``), reduced to 800 pixels wide with ImageMagick's
+``convert -resize 800x -colors 96``. ``signoff.csv`` holds the figures that
+``signoff run --record`` wrote for route-3 with its ECO; it is generated,
+and is written again by ``make signoff SIGNOFF_FLAGS=--record``.
