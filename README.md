@@ -7,51 +7,94 @@ PRB, each a coarse beam of a 4x4 spatial DFT steered by a fine offset that a
 phase ramp applies before the DFT. It runs at 1.0625 GHz (941 ps) at SS with
 ten SRAM macros, and a register ring at 100 MHz carries its settings.
 
-<img src="runs/place.png" alt="Placed layout" width="420">
+<img src="runs/route.png" alt="Routed layout" width="480">
 
-The placed layout (run place-4): the ten SRAMs along the north edge with their
-pin channels, the register files in the south-west, the logic in the south
-band. The block is not signed off: it has been through the clock tree and
-global routing, but detailed routing has not finished, so there is no GDS and
-no whole sign-off run yet.
+The routed layout (route-3): the eight 256x128 SRAMs along the north edge
+with the logic reaching up their pin channels, the two register files of the
+descriptor FIFO in the south-west, and the logic in the south band under the
+power grid's M7 to M9 straps.
+
+`make signoff` on route-3, after its ECO, ends in SIGNOFF PASS. Its 29
+checks passed in both modes at SS, TT and FF, and the project's own scripts
+pass. Five checks had nothing to judge, among them `antenna`, since the kit
+has no antenna rules. The DRC deck ran on 75 of the die's 374 windows, as
+sign-off samples them, and did not judge 188,363 markers in 17 rules that
+stock blocks break too.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| clock at SS, setup | 941 ps | WNS +0.8 ps, TNS 0 at placement, ideal clocks (-0.5 ps with the new grid, place-5) | place-4, `95e5c23`; place-5, `47f2edf` |
-| throughput | cycles x LANES per two-offset PRB at most 384 | 96 x 4 = 384 | bench `+test=workload`, `48f193b` |
-| one-offset rate, 16 layers | max(48, 12 + 3L) = 60 cycles | 60.00 | bench `+test=rate`, `5a6c652` |
-| transform latency | at most 15 cycles, the same for every RE | 13 for all 768 REs at 1, 5 and 16 layers, on the RTL and the clock-tree netlist | `tests/latency` on the RTL of `354cc28` and its clock-tree netlist (flow scripts as committed in `47f2edf`), first-pass record; routed netlist not run |
-| placed cells | about 50,000 | 45,539 at placement; 52,872 after the clock tree and hold repair (57,078 with taps and macros) | place-4, `95e5c23`; groute-1, flow `47f2edf` with RTL of `354cc28` |
-| starting utilization | 54% | 54.01% | place-3, `f42fb3d` |
-| outline | 1.25:1 | core 205.254 x 164.430 um (1.2483:1 on the site grid), die 209.574 x 168.750 um | place-3, `f42fb3d` |
-| SLVT share | at most 28% | 0.3% at placement, 3.83% after the clock tree | place-4, `95e5c23`; `flow/check_vt.tcl` on the clock-tree database, flow `47f2edf` with RTL of `354cc28` |
-| clock insertion and skew | 350 ps, 80 ps | `clk` 361 ps and 85.3 ps at SS, 247 ps and 58.2 ps at FF; `ring_clk` skew under 12 ps | groute-1, flow `47f2edf` with RTL of `354cc28` |
-| register fanout | at most 24 loads | 53 registers over, largest 45 | `flow/check_fanout.tcl` on the clock-tree database, flow `47f2edf` with RTL of `354cc28` |
-| static IR drop | 3% per rail | 2.03% VDD, 2.31% VSS (estimate at placement, default activity) | placement with the new grid, `47f2edf` (first-pass record) |
-| coverage | 90% of lines and branches | 99.3% and 95.2% | `signoff --only coverage,mutants`, `48f193b`; 99.4% and 95.3% again at `47f2edf` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | the same run |
+Figures come from route-3, the flow and RTL of `e6491a6`, built by
+`make signoff` from an empty folder with each stage run again as its inputs
+changed, unless the row says otherwise. Timing is sign-off's, with extracted
+parasitics, in both modes at SS, TT and FF.
 
-The runs are described in [runs/](runs/README.rst).
+| target | specification | measured | run |
+|---|---|---|---|
+| setup at SS | 941 ps (1.0625 GHz) | WNS +15.4 ps, TNS 0 in `func`; +765.0 ps in `shift` | route-3, sign-off |
+| hold at every corner | no endpoint below 0 | +15.1 ps at SS, +8.0 at TT, +4.2 at FF in `func`; +12.7, +8.0 and +4.2 in `shift` | route-3, sign-off |
+| throughput | cycles x LANES per two-offset PRB at most 384 | 96 x 4 = 384 | route-3, sign-off bench |
+| one-offset rate, 16 layers | max(48, 12 + 3L) = 60 cycles | 60.00 | bench `+test=rate`, `5a6c652` |
+| transform latency | at most 15 cycles, the same for every RE | 13 cycles for all 768 REs at 1, 5 and 16 layers, on the routed netlist and the RTL | route-3, `make own-checks` |
+| placed cells | about 50,000 | 53,097 standard cells without taps, 5,569 of them hold delay cells (57,315 with 4,208 taps and 10 macros) | route-3, sign-off |
+| starting utilization | 54% | 54.00% | route-3, floorplan report; `make check-floorplan` passes |
+| outline | 1.25:1 | core 206.388 x 164.970 um (1.2511:1 on the site grid), die 210.708 x 169.290 um, 35,671 um2 | route-3, sign-off |
+| SLVT share | at most 28% | 4.36% | route-3, `make own-checks` |
+| clock insertion and skew | 350 ps, 80 ps | `clk` 269.3 to 322.2 ps, skew 52.9 ps at SS; 182.4 to 218.2 ps, skew 35.8 ps at FF; `ring_clk` skew 9.5 and 8.2 ps | route-3, `make own-checks` |
+| clock slew | 60 ps at TT | at most 47.9 ps | route-3, sign-off |
+| register fanout | at most 24 loads | largest 21 | route-3, `make own-checks` |
+| static IR drop | 3% per rail | 1.50% on VDD, 2.47% on VSS | route-3, sign-off |
+| power | no limit | 125.7 mW at TT on the workload, 88.4 mW of it in the SRAM models (an estimate) | route-3, sign-off |
+| DRC, LVS | no error | DRC: no error in the 75 of 374 windows that the deck sampled. LVS: no open and no short, traced without device extraction, since the kit has no LVS deck | route-3, sign-off |
+| coverage | 90% of lines and branches | 99.3% and 95.1% | route-3, sign-off; also in CI |
+| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | route-3, sign-off; also in CI |
+
+The runs are described in [runs/](runs/README.rst), and
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model and its cases,
-the RTL of every unit at LANES 3 to 6, the testbench (twelve runs, all pass),
-coverage and mutants, the constraints for `func` and `shift`, and the flow
-through placement on the designed floorplan with 16 stitched chains.
+the RTL of every unit at LANES 3 to 6, the testbench (twelve runs, all
+pass), coverage and mutants in CI, the constraints for `func` and `shift`,
+and the flow from synthesis through the ECO to GDS, with 16 stitched chains.
+The project's own scripts pass on the routed layout: the scan shift through
+every chain, the four-state reset run, the clock tree at SS and FF, the SLVT
+share, the register fanout and the transform latency. Each of them was seen
+to fail on a bad input (runs/2026-12-22-routed.rst).
 
-Open: detailed routing, GDS and the whole sign-off run (`make signoff`), with
-gate-level simulation; the register fanout, over the limit at 53 registers
-because replicas drive muxes in both polarities, which needs smaller replica
-groups in the RTL; the `clk` insertion and skew at SS (361 ps and 85.3 ps at
-global route); the cell count and LANES after hold repair; the project's own
-scripts on a routed database. Every miss stands in `signoff/pending` with its
-figure. Five mutants survive with
-no port-visible effect at LANES 4 (two SRAM chip enables held on, an odd-row
-read one cycle early, a queue's reset value, and bit 15 of `prb_count`, which
-needs 32,768 PRBs to show), listed in `tb/README.rst`.
+The RTL is ready to freeze at LANES 4. Its last changes sized the replica
+groups for the fanout limit, added the skid buffers on the stream inputs and
+built each reset tree inside its synchronizer. No report of route-3 asks for
+another RTL change.
+
+Open:
+
+- The hold delay cells bring the block to 53,097 placed cells, 6% over the
+  50,000 that it was sized for. LANES 3 would remove about 1,000 cells and
+  still meet the throughput exactly (128 x 3 = 384).
+- The tree stage hangs each register file's clock pins on the nearest
+  register leaf, and the ECO then gives them a leaf buffer of their own.
+  That belongs in the tree stage, so that routing and the ECO's hold repair
+  see the final tree. The ECO's repair estimates the nets that it changes
+  from wire loads (EST-0027), not from the SPEF.
+- The ECO's detailed route takes 40 minutes for about 440 nets, since its
+  first pass covers the whole die.
+- The cell reports' share line (`flow/cell_report.py`) counts filler cells,
+  so it gives SLVT as 1.9% where the project's script, which leaves them
+  out, gives 4.36%.
+- Antennas were not checked, since the kit has no antenna rules. LVS traced
+  the metal to the cells' pins and extracted no device, since the kit has
+  no LVS deck. Sign-off's `crossings` check did not search the shift mode.
+- Five mutants survive with no port-visible effect at LANES 4 (two SRAM
+  chip enables held on, an odd-row read one cycle early, a queue's reset
+  value, and bit 15 of `prb_count`, which needs 32,768 PRBs to show),
+  listed in `tb/README.rst`.
+- The SRAM timing and power rest on typical-only models, so those figures
+  are estimates.
+
+The hand-off views were written by `make views` from route-3's layout after
+the ECO, and read back: both Liberty models in OpenSTA, and the abstract LEF
+with its 478 pins in OpenROAD. Nothing else checked them.
 
 The block is one level, so there is no flat timing across a hierarchy to
 script.
@@ -69,6 +112,8 @@ Verilog, KLayout and Python 3, with the ASAP7 platform under `$FLOW_HOME`.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | the flow to GDS with the ECO stage, the whole `signoff run` and the project's own scripts (`make own-checks`, from `flow/checks.mk`) |
+| `make own-checks` | the project's own scripts on the layout after the ECO: scan shift, four-state reset, clock tree, SLVT share, register fanout and transform latency |
+| `make -f flow/checks.mk fanout-demo` | one of six `-demo` targets: builds a bad input for a script and passes only if the script fails on it |
 | `make views` | writes the GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF and the SDC of `func` and `shift` of the layout after the ECO into `build/amalthea_ulbf/views/` |
 
 Documents: [specification](doc/specification.rst),
