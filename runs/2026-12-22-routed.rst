@@ -385,3 +385,14 @@ count loses its reset, a clock leaf buffer swapped for a delay cell, every
 LVT cell swapped for its SLVT twin, the reset tree's copies merged into
 one, and a row scheduler that fixes the first word of each RE at 0.
 
+Hand-off views and CI
+~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` at ``167f914`` wrote the views of route-3's layout after the
+ECO in 3.3 minutes. Both Liberty models read back in OpenSTA, and the
+abstract LEF read back in OpenROAD with a 210.708 x 169.29 um outline and
+478 pins (476 signal ports, VDD and VSS). Nothing else checked them.
+
+``.ci/run`` on a clean clone with an empty HOME and 4 threads passed all 8
+steps at ``e6491a6`` (17.6 minutes) and at ``167f914`` (17.7 minutes).
+

@@ -14,7 +14,7 @@ with the logic reaching up their pin channels, the two register files of the
 descriptor FIFO in the south-west, and the logic in the south band under the
 power grid's M7 to M9 straps.
 
-`make signoff` on route-3, after its ECO, ends in SIGNOFF PASS. Its 29
+`make signoff` on route-3 (`e6491a6`), after its ECO, ends in SIGNOFF PASS. Its 29
 checks passed in both modes at SS, TT and FF, and the project's own scripts
 pass. Five checks had nothing to judge, among them `antenna`, since the kit
 has no antenna rules. The DRC deck ran on 75 of the die's 374 windows, as
@@ -30,23 +30,23 @@ parasitics, in both modes at SS, TT and FF.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | 941 ps (1.0625 GHz) | WNS +15.4 ps, TNS 0 in `func`; +765.0 ps in `shift` | route-3, sign-off |
-| hold at every corner | no endpoint below 0 | +15.1 ps at SS, +8.0 at TT, +4.2 at FF in `func`; +12.7, +8.0 and +4.2 in `shift` | route-3, sign-off |
-| throughput | cycles x LANES per two-offset PRB at most 384 | 96 x 4 = 384 | route-3, sign-off bench |
+| setup at SS | 941 ps (1.0625 GHz) | WNS +15.4 ps, TNS 0 in `func`; +765.0 ps in `shift` | route-3 (`e6491a6`), sign-off |
+| hold at every corner | no endpoint below 0 | +15.1 ps at SS, +8.0 at TT, +4.2 at FF in `func`; +12.7, +8.0 and +4.2 in `shift` | route-3 (`e6491a6`), sign-off |
+| throughput | cycles x LANES per two-offset PRB at most 384 | 96 x 4 = 384 | route-3 (`e6491a6`), sign-off bench |
 | one-offset rate, 16 layers | max(48, 12 + 3L) = 60 cycles | 60.00 | bench `+test=rate`, `5a6c652` |
-| transform latency | at most 15 cycles, the same for every RE | 13 cycles for all 768 REs at 1, 5 and 16 layers, on the routed netlist and the RTL | route-3, `make own-checks` |
-| placed cells | about 50,000 | 53,097 standard cells without taps, 5,569 of them hold delay cells (57,315 with 4,208 taps and 10 macros) | route-3, sign-off |
-| starting utilization | 54% | 54.00% | route-3, floorplan report; `make check-floorplan` passes |
-| outline | 1.25:1 | core 206.388 x 164.970 um (1.2511:1 on the site grid), die 210.708 x 169.290 um, 35,671 um2 | route-3, sign-off |
-| SLVT share | at most 28% | 4.36% | route-3, `make own-checks` |
-| clock insertion and skew | 350 ps, 80 ps | `clk` 269.3 to 322.2 ps, skew 52.9 ps at SS; 182.4 to 218.2 ps, skew 35.8 ps at FF; `ring_clk` skew 9.5 and 8.2 ps | route-3, `make own-checks` |
-| clock slew | 60 ps at TT | at most 47.9 ps | route-3, sign-off |
-| register fanout | at most 24 loads | largest 21 | route-3, `make own-checks` |
-| static IR drop | 3% per rail | 1.50% on VDD, 2.47% on VSS | route-3, sign-off |
-| power | no limit | 125.7 mW at TT on the workload, 88.4 mW of it in the SRAM models (an estimate) | route-3, sign-off |
-| DRC, LVS | no error | DRC: no error in the 75 of 374 windows that the deck sampled. LVS: no open and no short, traced without device extraction, since the kit has no LVS deck | route-3, sign-off |
-| coverage | 90% of lines and branches | 99.3% and 95.1% | route-3, sign-off; also in CI |
-| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | route-3, sign-off; also in CI |
+| transform latency | at most 15 cycles, the same for every RE | 13 cycles for all 768 REs at 1, 5 and 16 layers, on the routed netlist and the RTL | route-3 (`e6491a6`), `make own-checks` |
+| placed cells | about 50,000 | 53,097 standard cells without taps, 5,569 of them hold delay cells (57,315 with 4,208 taps and 10 macros) | route-3 (`e6491a6`), sign-off |
+| starting utilization | 54% | 54.00% | route-3 (`e6491a6`), floorplan report; `make check-floorplan` passes |
+| outline | 1.25:1 | core 206.388 x 164.970 um (1.2511:1 on the site grid), die 210.708 x 169.290 um, 35,671 um2 | route-3 (`e6491a6`), sign-off |
+| SLVT share | at most 28% | 4.36% | route-3 (`e6491a6`), `make own-checks` |
+| clock insertion and skew | 350 ps, 80 ps | `clk` 269.3 to 322.2 ps, skew 52.9 ps at SS; 182.4 to 218.2 ps, skew 35.8 ps at FF; `ring_clk` skew 9.5 and 8.2 ps | route-3 (`e6491a6`), `make own-checks` |
+| clock slew | 60 ps at TT | at most 47.9 ps | route-3 (`e6491a6`), sign-off |
+| register fanout | at most 24 loads | largest 21 | route-3 (`e6491a6`), `make own-checks` |
+| static IR drop | 3% per rail | 1.50% on VDD, 2.47% on VSS | route-3 (`e6491a6`), sign-off |
+| power | no limit | 125.7 mW at TT on the workload, 88.4 mW of it in the SRAM models (an estimate) | route-3 (`e6491a6`), sign-off |
+| DRC, LVS | no error | DRC: no error in the 75 of 374 windows that the deck sampled. LVS: no open and no short, traced without device extraction, since the kit has no LVS deck | route-3 (`e6491a6`), sign-off |
+| coverage | 90% of lines and branches | 99.3% and 95.1% | route-3 (`e6491a6`), sign-off; also in CI at `167f914` |
+| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | route-3 (`e6491a6`), sign-off; also in CI at `167f914` |
 
 The runs are described in [runs/](runs/README.rst), and
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
@@ -69,19 +69,20 @@ another RTL change.
 
 Open:
 
-- The hold delay cells bring the block to 53,097 placed cells, 6% over the
-  50,000 that it was sized for. LANES 3 would remove about 1,000 cells and
-  still meet the throughput exactly (128 x 3 = 384).
+- The hold delay cells bring the block to 53,097 placed cells (route-3,
+  `e6491a6`), 6% over the 50,000 that it was sized for. LANES 3 would remove about 1,000 cells (an
+  estimate from groute-1, in the first-pass record) and still meet the
+  throughput exactly (128 x 3 = 384).
 - The tree stage hangs each register file's clock pins on the nearest
   register leaf, and the ECO then gives them a leaf buffer of their own.
   That belongs in the tree stage, so that routing and the ECO's hold repair
   see the final tree. The ECO's repair estimates the nets that it changes
   from wire loads (EST-0027), not from the SPEF.
-- The ECO's detailed route takes 40 minutes for about 440 nets, since its
-  first pass covers the whole die.
+- The ECO's detailed route took 40 minutes for 440 nets in route-3
+  (`e6491a6`), since its first pass covers the whole die.
 - The cell reports' share line (`flow/cell_report.py`) counts filler cells,
   so it gives SLVT as 1.9% where the project's script, which leaves them
-  out, gives 4.36%.
+  out, gives 4.36% (both on route-3 after the ECO, `e6491a6`).
 - Antennas were not checked, since the kit has no antenna rules. LVS traced
   the metal to the cells' pins and extracted no device, since the kit has
   no LVS deck. Sign-off's `crossings` check did not search the shift mode.
@@ -92,8 +93,8 @@ Open:
 - The SRAM timing and power rest on typical-only models, so those figures
   are estimates.
 
-The hand-off views were written by `make views` from route-3's layout after
-the ECO, and read back: both Liberty models in OpenSTA, and the abstract LEF
+The hand-off views were written by `make views` at `167f914` from route-3's
+layout after the ECO (`e6491a6`), and read back: both Liberty models in OpenSTA, and the abstract LEF
 with its 478 pins in OpenROAD. Nothing else checked them.
 
 The block is one level, so there is no flat timing across a hierarchy to
