@@ -44,7 +44,15 @@ set channel [open $constraint_file w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_[string index $synth_flavour 0]"
 puts $channel "set_load 3.898"
 close $channel
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -liberty $library {*}$dont_use_arguments \
+
+# One mapping pass rather than abc_speed.script. Each of its five rounds
+# strashes the area-recovered mapping of the round before, so the prefix
+# trees of the wide adds ended up as chains of about 22 cells.
+set abc_script [file normalize $build_dir/abc.script]
+set channel [open $abc_script w]
+puts $channel [join {"&get -n" &st &dch &nf &put "buffer -c" topo "stime -c" "upsize -c" "dnsize -c"} \n]
+close $channel
+abc -script $abc_script -liberty $library {*}$dont_use_arguments \
     -constr $constraint_file -D $clock_period_ps
 splitnets
 opt_clean -purge
