@@ -16,8 +16,8 @@ OWN_CHECKS := scan-shift reset-x clock-tree vt-share fanout latency
 # Transform latency of the RTL at LANES 4, as the interface document gives it
 LATENCY_CYCLES := 13
 
-.PHONY: own-checks check-netlist $(OWN_CHECKS) \
-    scan-shift-demo reset-x-demo clock-tree-demo vt-share-demo fanout-demo latency-demo
+.PHONY: own-checks check-netlist $(OWN_CHECKS) hold-cells \
+    scan-shift-demo reset-x-demo clock-tree-demo vt-share-demo fanout-demo latency-demo hold-cells-demo
 
 define require_file
 	@test -f $(1) || { echo "$(1) does not exist"; exit 2; }
@@ -76,6 +76,24 @@ latency: check-netlist
 	$(PYTHON_EXE) tests/latency/run.py --rtl --expect $(LATENCY_CYCLES) --build $(CHECKS)/latency_rtl || status=1; \
 	exit $$status
 
+# Hold delay cells by the class of endpoint they serve
+# A routed database is timed with the SPEF of the same name beside it.
+# HOLD_BASELINE names the sram_hold.tsv of an earlier stage, against which
+# the SRAM inputs' loss of hold slack is given.
+HOLD_SPEF ?= $(wildcard $(basename $(CHECK_DB)).spef)
+HOLD_BASELINE ?=
+
+hold-cells:
+	$(call require_file,$(CHECK_DB))
+	@mkdir -p $(CHECK_RUN)
+	@rm -f $(CHECK_RUN)/hold_cells.txt
+	@CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(HOLD_SPEF) CHECK_CHAINS=$(CHECK_CHAINS) CHECK_SRAM_BASELINE=$(HOLD_BASELINE) \
+	    CHECK_BUILD=$(CHECK_RUN) $(CHECK_OPENROAD) flow/hold_cells.tcl > $(CHECK_RUN)/hold_cells.log 2>&1; \
+	status=$$?; \
+	cat $(CHECK_RUN)/hold_cells.txt 2>/dev/null; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(CHECK_RUN)/hold_cells.log; fi; \
+	exit $$status
+
 # Failing demonstrations
 # Each builds a bad input from the real one and passes only if its check
 # fails on it with the expected line.
@@ -124,6 +142,13 @@ fanout-demo:
 	@mkdir -p $(CHECK_DEMO_DIR)
 	CHECK_DB=$(CHECK_DB) CHECK_DEMO=fanout CHECK_DEMO_DB=$(CHECK_DEMO_DIR)/merged_reset.odb $(CHECK_OPENROAD) flow/checks_demo.tcl
 	$(call expect_failure,CHECK_DB=$(CHECK_DEMO_DIR)/merged_reset.odb $(CHECK_OPENROAD) flow/check_fanout.tcl,fanout-demo,^FAIL compute_reset_tree)
+
+hold-cells-demo:
+	$(call require_file,$(CHECK_DB))
+	@mkdir -p $(CHECK_DEMO_DIR)
+	CHECK_DB=$(CHECK_DB) CHECK_DEMO=hold CHECK_DEMO_DB=$(CHECK_DEMO_DIR)/floating_hold.odb $(CHECK_OPENROAD) flow/checks_demo.tcl
+	$(call expect_failure,CHECK_DB=$(CHECK_DEMO_DIR)/floating_hold.odb CHECK_CHAINS=$(CHECK_CHAINS) \
+	    CHECK_BUILD=$(CHECK_DEMO_DIR)/floating_hold $(CHECK_OPENROAD) flow/hold_cells.tcl,hold-cells-demo,^FAIL .* drives no endpoint)
 
 # The first word of each RE is fixed at 0, so the word with the last layer
 # is no longer written last and the latency follows the layer count.

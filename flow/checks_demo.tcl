@@ -1,4 +1,4 @@
-# Bad copies of a database on which the clock tree, VT and fanout checks must fail
+# Bad copies of a database on which the clock tree, VT, fanout and hold cell checks must fail
 foreach name {CHECK_DB CHECK_DEMO CHECK_DEMO_DB} {
     if {![info exists ::env($name)]} {
         puts "checks_demo: $name is not set"
@@ -64,6 +64,22 @@ switch $::env(CHECK_DEMO) {
             }
         }
         puts "checks_demo: [llength $copies] compute reset copies merged into [[lindex $copies 0] getName]"
+    }
+    hold {
+        # The first delay cell loses the net on its output.
+        set cell ""
+        foreach instance [$block getInsts] {
+            if {[string match HB* [[$instance getMaster] getName]]} {
+                set cell $instance
+                break
+            }
+        }
+        if {$cell eq ""} {
+            puts "checks_demo: [file tail $::env(CHECK_DB)] has no delay cell"
+            exit 2
+        }
+        [$cell findITerm Y] disconnect
+        puts "checks_demo: the output of [$cell getName] ([[$cell getMaster] getName]) is left floating"
     }
     default {
         puts "checks_demo: no demonstration named $::env(CHECK_DEMO)"
