@@ -26,12 +26,33 @@ set die [$block getDieArea]
 set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
 set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
 
-# Starting utilization and outline
+# Outline
+# The die is the outline that the chip places, so its ratio is held, and it
+# must be the frozen one.
 if {abs($start_utilization - 0.54) > 0.005} {
     fail "settings: start_utilization is $start_utilization, not 0.54"
 }
 if {abs($aspect_ratio - 1.25) > 1e-6} {
     fail "settings: aspect_ratio is $aspect_ratio, not 1.25"
+}
+if {$die_width != 209.574 || $die_height != 167.670} {
+    fail "settings: the die is $die_width x $die_height um, not the frozen 209.574 x 167.670 um"
+}
+set die_x [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_y [microns [expr {[$die yMax] - [$die yMin]}]]
+if {[$die xMin] != 0 || [$die yMin] != 0 || round($die_width * $dbu) != [$die xMax] || round($die_height * $dbu) != [$die yMax]} {
+    fail [format "outline: die is %.3f x %.3f um, the frozen die is %.3f x %.3f um" $die_x $die_y $die_width $die_height]
+}
+set ratio [expr {$die_x / $die_y}]
+if {abs($ratio / 1.25 - 1) > 0.0005} {
+    fail [format "outline: die is %.3f x %.3f um, ratio %.5f, not 1.25 within 0.05%%" $die_x $die_y $ratio]
+}
+set margin [microns [expr {[$core xMin] - [$die xMin]}]]
+foreach side [list [expr {[$core yMin] - [$die yMin]}] [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]] {
+    if {abs([microns $side] - $margin) > 1e-6 || abs($margin - $core_margin) > 1e-6} {
+        fail [format "outline: core margins differ from %.3f um" $core_margin]
+        break
+    }
 }
 set cell_area [odb::dbDoubleProperty_find $block start_cell_area]
 set macro_area [odb::dbDoubleProperty_find $block start_macro_area]
@@ -39,13 +60,9 @@ if {$cell_area eq "NULL" || $macro_area eq "NULL"} {
     fail "outline: the database does not record the synthesized cell area"
 } else {
     set utilization [expr {100.0 * ([$cell_area getValue] + [$macro_area getValue]) / ($core_width * $core_height)}]
-    if {abs($utilization - 54.0) > 0.5} {
-        fail [format "outline: starting utilization is %.2f%%, not 54%% within 0.5 point" $utilization]
+    if {abs($utilization - 54.0) > 0.1} {
+        fail [format "outline: starting utilization is %.2f%%, not 54%% within 0.1 point" $utilization]
     }
-}
-set ratio [expr {$core_width / $core_height}]
-if {abs($ratio - 1.25) > 0.0125} {
-    fail [format "outline: core is %.3f x %.3f um, ratio %.4f, not 1.25 within 1%%" $core_width $core_height $ratio]
 }
 
 # Macros by master and name

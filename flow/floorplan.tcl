@@ -30,16 +30,17 @@ foreach instance [$block getInsts] {
 odb::dbDoubleProperty_create $block start_cell_area $cell_area
 odb::dbDoubleProperty_create $block start_macro_area $macro_area
 
-# Core outline
+# Outline
 set site_master [[lindex [[ord::get_db] getLibs] 0] findSite $site]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "core size $size um is off the $step um grid"
+    }
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -187,6 +188,7 @@ set report [open $report_dir/floorplan.txt w]
 puts $report [format "cells at synthesis %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts $report [format "core %.3f x %.3f um (%.4f:1), die %.3f x %.3f um" $core_width $core_height \
     [expr {$core_width / $core_height}] $die_width $die_height]
+puts $report [format "die %.4f:1, %.1f um2" [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
 puts $report [format "starting utilization %.2f%%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "channels %.3f um, band bottom %.3f um" $channel_width $band_bottom]
 foreach macro [macro_instances] {

@@ -39,9 +39,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 set scan_flop_pattern {DFFHQNx*}
 
 # Floorplan
+# The outline is fixed at RTL freeze: a 1.25:1 die on the site and row grid,
+# where the LANES 4 netlist starts at 53.97% utilization.
+set die_width 209.574
+set die_height 167.670
+set core_margin 2.16
 set start_utilization 0.54
 set aspect_ratio 1.25
-set core_margin 2.16
 set site asap7sc7p5t
 set channel_min_width 14.0
 set macro_halo 2.0

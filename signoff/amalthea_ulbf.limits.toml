@@ -96,3 +96,9 @@ fakeregfile_64x64 = 2.0
 figure = "prb_lane_cycles"
 value = "bench_prb_cycles * bench_lanes"
 max = 384
+
+# Outline, fixed at RTL freeze: 1.25:1 at 54% starting utilization of the
+# frozen netlist (die 211.302 x 169.020 um on the ASAP7 site grid)
+[[goal]]
+figure = "die_area_um2"
+max = 35715
