@@ -33,14 +33,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Stage runner: log, elapsed time and exit status
+# Stage runner: log, elapsed time, peak memory and exit status
 define run
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	$(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	/usr/bin/time -o $(LOGS)/$(1).memory -f "%M" sh -c '$(2)' > $(LOGS)/$(1).log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
+	memory=$$(tail -n 1 $(LOGS)/$(1).memory); \
 	sed -i "/^$(1) /d" $(REPORTS)/runtime.txt 2>/dev/null; \
-	echo "$(1) $$seconds s, exit $$status" >> $(REPORTS)/runtime.txt; \
+	echo "$(1) $$seconds s, peak $$(( memory / 1024 )) MB, exit $$status" >> $(REPORTS)/runtime.txt; \
 	tail -n 5 $(LOGS)/$(1).log; \
 	exit $$status
 endef
@@ -190,8 +191,9 @@ endif
 check-floorplan: $(BUILD_DIR)/6_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
 
-# The check must fail on a database with a moved macro and on settings
-# with another utilization; this target passes only if both fail.
+# The check must fail on a database with a moved macro, and on settings
+# with another utilization or another die; this target passes only if all
+# three fail.
 check-floorplan-demo: $(BUILD_DIR)/6_place.odb
 	@mkdir -p $(BUILD_DIR)/demo
 	$(OPENROAD) flow/check_floorplan_demo.tcl
@@ -200,7 +202,10 @@ check-floorplan-demo: $(BUILD_DIR)/6_place.odb
 	@sed 's/^set start_utilization .*/set start_utilization 0.60/' flow/settings.tcl > $(BUILD_DIR)/demo/settings.tcl
 	@if FLOW_SETTINGS=$(BUILD_DIR)/demo/settings.tcl $(OPENROAD) flow/check_floorplan.tcl; then \
 	    echo "check_floorplan passed a changed utilization"; exit 1; fi
-	@echo "check_floorplan failed on both bad inputs, as it should"
+	@sed 's/^set die_width .*/set die_width 210.708/' flow/settings.tcl > $(BUILD_DIR)/demo/die.tcl
+	@if FLOW_SETTINGS=$(BUILD_DIR)/demo/die.tcl $(OPENROAD) flow/check_floorplan.tcl; then \
+	    echo "check_floorplan passed another die"; exit 1; fi
+	@echo "check_floorplan failed on all three bad inputs, as it should"
 
 # Sign-off constraints and taps before routing
 early: $(BUILD_DIR)/6_place.odb
