@@ -59,9 +59,16 @@ def main():
         print(f"{kind:<12}" + "".join(f"{row[name]:>9}" for name in flavours) + f"{sum(row.values()):>9}")
     cells = sum(total.values())
     print(f"{'total':<12}" + "".join(f"{total[name]:>9}" for name in flavours) + f"{cells:>9}")
-    standard = max(1, cells - table.get("macro", {}).get("none", 0))
-    share = {name: 100.0 * total[name] / standard for name in flavours[:3]}
-    print("share of standard cells: " + ", ".join(f"{name} {share[name]:.1f}%" for name in flavours[:3]))
+    # Taps, fillers and decaps come in one flavour whatever the logic needs,
+    # so they stay out of the shares, as in flow/check_vt.tcl.
+    shared = {name: total[name] - sum(table.get(kind, {}).get(name, 0) for kind in ("tap", "filler"))
+              for name in flavours[:3]}
+    standard = sum(shared.values())
+    if standard == 0:
+        sys.exit(f"cell_report: no standard cells in {sys.argv[1]}")
+    share = {name: 100.0 * shared[name] / standard for name in flavours[:3]}
+    print("share of standard cells without taps and fillers: "
+          + ", ".join(f"{name} {share[name]:.2f}%" for name in flavours[:3]))
 
 
 if __name__ == "__main__":

@@ -91,12 +91,8 @@ proc stream_gds {name} {
 # Setup repair may use SLVT. Hold repair gets the kit's delay cells and no
 # plain buffer, since it otherwise strings BUFx2 cells (about 25 ps each at
 # SS) and runs out of its buffer budget. Paths short of setup slack are left
-# to the next stage rather than broken for setup. The hold margin can be
-# given, since routing takes some hold slack away.
-proc repair_setup_and_hold {{hold_margin_ps ""}} {
-    if {$hold_margin_ps eq ""} {
-        set hold_margin_ps $::hold_margin_ps
-    }
+# to the next stage rather than broken for setup.
+proc repair_setup_and_hold {} {
     restrict_repair_cells
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     foreach pattern $::dont_use_cells {
@@ -105,7 +101,7 @@ proc repair_setup_and_hold {{hold_margin_ps ""}} {
     repair_timing -setup -setup_margin $::setup_margin_ps -repair_tns 100
     set_dont_use [get_lib_cells BUF*]
     unset_dont_use [get_lib_cells $::hold_cells]
-    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $::hold_buffer_percent
+    repair_timing -hold -hold_margin $::hold_margin_ps -max_buffer_percent $::hold_buffer_percent
     unset_dont_use [get_lib_cells BUF*]
     restrict_repair_cells
 }
