@@ -50,7 +50,9 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
 add_pdn_connect -grid macros -layers {M4 M5}
 
-pdngen
+# The straps reach the die edge, where pdngen would add supply pins. The
+# block is fed at its bumps only, so those pins are left out.
+pdngen -dont_add_pins
 
 # Supply pins at the bump sites
 # Each rail has a bump every 50 um in x and y, and the two rails' arrays are
