@@ -103,12 +103,17 @@ $(BUILD_DIR)/6_place.odb: $(STAMPS)/place.sum
 
 place: $(BUILD_DIR)/6_place.odb
 
-# Clock tree, SRAM clock pins and repair at both corners
+# Clock tree, scan chains in tree order, SRAM clock buffers and repair at
+# both corners
 $(STAMPS)/cts.sum: $(BUILD_DIR)/6_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(LATE),Synthesis|Corners|Clock tree|Routing layers)
+	$(call stamp,$< flow/cts.tcl flow/cts_sram.tcl flow/scan_order.py $(LATE),Synthesis|Scan|Corners|Clock tree|Routing layers)
 
+# The SRAM clock buffers go in after the tree in a session of their own,
+# because buffers removed from the tree leave stale parasitics behind
+# (EST-0104) that new nets then pick up.
 $(BUILD_DIR)/7_cts.odb: $(STAMPS)/cts.sum
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run,cts_sram,$(OPENROAD) flow/cts_sram.tcl)
 
 cts: $(BUILD_DIR)/7_cts.odb
 

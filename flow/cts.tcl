@@ -23,6 +23,7 @@ foreach macro [macro_instances] {
         set pin [$macro findITerm $pin_name]
         if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
         lappend sram_pins [list $pin [[$pin getNet] getName]]
+        odb::dbStringProperty_create $macro clock_root_$pin_name [[$pin getNet] getName]
         $pin disconnect
     }
 }
@@ -32,53 +33,139 @@ puts "SRAM clock pins taken off: [llength $sram_pins]"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets
 
-# SRAM clock pins onto register leaves
-# A leaf qualifies when only buffers lie between it and the net that fed the
-# pin before the tree, so a gated branch is never taken.
-proc tree_root {net} {
+proc loads {net} {
+    set pins {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+proc is_buffer {pin} {
+    return [string match BUF* [[[$pin getInst] getMaster] getName]]
+}
+# Scan chains in clock tree order
+# The placement order put 2,984 of route-3's links between flops on
+# different clock leaves, each of which then needed a hold delay cell for
+# the skew and derate below the leaves' common buffer. The chains are cut
+# again from the flops sorted by their path in the tree, and stitched anew.
+proc tree_path {net} {
+    set path {}
     while 1 {
+        lappend path [$net getName]
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return $net
-        }
+        if {$driver eq "NULL"} break
         set instance [$driver getInst]
-        if {![string match BUF* [[$instance getMaster] getName]]} {
-            return $net
+        set input [$instance findITerm A]
+        if {$input eq "NULL"} {
+            set input [$instance findITerm CLK]
         }
-        set net [[$instance findITerm A] getNet]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
     }
+    return [join [lreverse $path] " "]
 }
-set leaves {}
-foreach pin [all_registers -clock_pins] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] x y
-    dict set leaves [$net getName] [list $net [[tree_root $net] getName] $x $y]
+set ring_flops [dict create]
+foreach cell [all_registers -clock ring_clk -edge_triggered -cells] {
+    dict set ring_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
-foreach entry $sram_pins {
-    lassign $entry pin root_name
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    dict for {name leaf} $leaves {
-        lassign $leaf net leaf_root x y
-        if {$leaf_root ne $root_name} continue
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+set flop_file $build_dir/scan_flops_cts.tsv
+set channel [open $flop_file w]
+foreach instance [$block getInsts] {
+    if {![string match SDFH* [[$instance getMaster] getName]]} continue
+    set box [$instance getBBox]
+    set domain [expr {[dict exists $ring_flops [$instance getName]] ? "ring" : "compute"}]
+    puts $channel [join [list flop [$instance getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $domain [tree_path [[$instance findITerm CLK] getNet]]] \t]
+}
+foreach terminal [$block getBTerms] {
+    if {![string match scan_* [$terminal getName]]} continue
+    set box [$terminal getBBox]
+    puts $channel [join [list port [$terminal getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]] \t]
+}
+close $channel
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set summary [exec $python flow/scan_order.py $flop_file $scan_chains $build_dir/scan_chains.tsv]
+set report [open $report_dir/scan_chains_cts.txt w]
+puts $report $summary
+close $report
+puts $summary
+
+# Chain ends
+# A chain starts on the net behind scan_in's port buffer and ends on the
+# input of the buffers that drive scan_out.
+set heads [dict create]
+set tails [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    while {[llength [loads $net]] == 1 && [is_buffer [lindex [loads $net] 0]]} {
+        set net [[[[lindex [loads $net] 0] getInst] findITerm Y] getNet]
+    }
+    dict set heads $chain $net
+
+    set buffer [[[[$block findBTerm scan_out\[$chain\]] getNet] getFirstOutput] getInst]
+    while 1 {
+        set net [[$buffer findITerm A] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer $driver] || [llength [loads $net]] != 1} break
+        set buffer [$driver getInst]
+    }
+    dict set tails $chain [$buffer findITerm A]
+}
+
+# Stitching
+set lockup [$block findInst scan_lockup]
+set previous [dict create]
+set channel [open $build_dir/scan_chains.tsv]
+while {[gets $channel line] >= 0} {
+    lassign [split $line \t] chain position name
+    if {$position == 0} {
+        dict set previous $chain [dict get $heads $chain]
+    }
+    set instance [$block findInst $name]
+    if {$instance eq "NULL"} {
+        error "scan chain $chain names $name, which does not exist"
+    }
+    set input [$instance findITerm [expr {$instance eq $lockup ? "D" : "SI"}]]
+    $input disconnect
+    $input connect [dict get $previous $chain]
+    set output [$instance findITerm [expr {$instance eq $lockup ? "Q" : "QN"}]]
+    if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block ${name}_scan]
+    }
+    dict set previous $chain [$output getNet]
+}
+close $channel
+dict for {chain tail} $tails {
+    $tail disconnect
+    $tail connect [dict get $previous $chain]
+}
+
+# Buffers left without a load
+# They go through remove_buffers, which keeps the parasitics consistent;
+# destroying them in the database left a stale parasitic network behind
+# (EST-0104). An empty list would make it remove every buffer.
+set removed 0
+while 1 {
+    set dead {}
+    foreach instance [$block getInsts] {
+        if {![string match BUF* [[$instance getMaster] getName]]} continue
+        set net [[$instance findITerm Y] getNet]
+        if {$net ne "NULL" && ([llength [loads $net]] || [llength [$net getBTerms]])} continue
+        lappend dead [$instance getName]
+    }
+    if {![llength $dead]} break
+    remove_buffers {*}$dead
+    foreach name $dead {
+        if {[$block findInst $name] ne "NULL"} {
+            error "remove_buffers left $name in place"
         }
     }
-    if {$best eq ""} {
-        error "no leaf of $root_name for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    }
-    $pin connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-        [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    incr removed [llength $dead]
 }
+puts "buffers removed after stitching: $removed"
 
 # Clock pin buffer
 # The tree's roots sit in the middle of the block, and the port's driving
@@ -93,27 +180,82 @@ repair_clock_nets
 detailed_placement
 global_connect
 
-# Timing after the tree
-read_propagated_constraints
-time_scan_input_hold
-estimate_parasitics -placement
-report_corner_timing $report_dir/cts_tree.txt "Clock tree built, before repair, placement parasitics"
+proc tree_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set instance [$driver getInst]
+        if {![string match BUF* [[$instance getMaster] getName]]} {
+            return $net
+        }
+        set net [[$instance findITerm A] getNet]
+    }
+}
+# The worst-path lookup does not start a search of its own.
+proc late_arrival {pin} {
+    sta::find_timing
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        error "no clock reaches [get_full_name $pin]"
+    }
+    return [expr {1e12 * [$path arrival]}]
+}
 
-# Setup and hold repair at both corners
-restrict_repair_cells
-repair_design
-repair_setup_and_hold
+# Late branches
+# The tree builder pads the branches to the gated registers with delay
+# buffers to balance them against the register tree, and on this floorplan
+# the latest gated registers came out at 353 ps, over the 350 ps limit, with
+# the skew at 88 ps. The delay buffer nearest above the latest register is
+# taken out until the latest register is inside the target.
+set_propagated_clock [all_clocks]
+set root_pin [get_pins clock_pin_buffer*/A]
+proc latest_register {} {
+    estimate_parasitics -placement
+    set latest ""
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [late_arrival $pin]
+        if {$latest eq "" || $arrival > [lindex $latest 0]} {
+            set latest [list $arrival $pin]
+        }
+    }
+    return $latest
+}
+set trimmed 0
+while 1 {
+    lassign [latest_register] arrival pin
+    set insertion [expr {$arrival - [late_arrival $::root_pin]}]
+    puts [format "latest register on clk: %s, %.1f ps after the clock pin at SS" [get_full_name $pin] $insertion]
+    if {$insertion <= $clock_insertion_target_ps} break
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set delay_buffer ""
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set instance [$driver getInst]
+        if {[string match delaybuf_* [$instance getName]]} {
+            set delay_buffer [$instance getName]
+            break
+        }
+        set input [$instance findITerm A]
+        if {$input eq "NULL"} {
+            set input [$instance findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    if {$delay_buffer eq ""} {
+        puts "no delay buffer above [get_full_name $pin]"
+        break
+    }
+    remove_buffers $delay_buffer
+    if {[$block findInst $delay_buffer] ne "NULL"} {
+        error "remove_buffers left $delay_buffer in place"
+    }
+    puts "delay buffer $delay_buffer taken out"
+    incr trimmed
+}
+puts "delay buffers taken out: $trimmed"
 
-detailed_placement
-optimize_mirroring
-global_connect
-check_placement -verbose
-require_legal_macros
-require_supplies
-
-# Reports
-estimate_parasitics -placement
-report_corner_timing $report_dir/cts_timing.txt "Clock tree built and repaired, placement parasitics"
-tee -file $report_dir/cts_area.txt -quiet { report_design_area }
-
-write_db $build_dir/7_cts.odb
+write_db $build_dir/7_cts_tree.odb

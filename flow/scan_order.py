@@ -11,7 +11,8 @@ def read_input(path):
         for line in handle:
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "flop":
-                flops.append({"name": fields[1], "x": float(fields[2]), "y": float(fields[3]), "domain": fields[4]})
+                flops.append({"name": fields[1], "x": float(fields[2]), "y": float(fields[3]), "domain": fields[4],
+                              "leaf": fields[5] if len(fields) > 5 else None})
             elif fields[0] == "port":
                 ports[fields[1]] = (float(fields[2]), float(fields[3]))
             else:
@@ -38,7 +39,8 @@ def units_of(flops):
             sys.exit(f"scan_order: {flop['name']} has {len(partners)} second stages")
         members = [flop["name"]] + partners
         taken.update(members)
-        units.append({"members": members, "x": flop["x"], "y": flop["y"], "domain": flop["domain"]})
+        units.append({"members": members, "x": flop["x"], "y": flop["y"], "domain": flop["domain"],
+                      "leaf": flop["leaf"]})
     for unit in units:
         if any(by_name[name]["domain"] != unit["domain"] for name in unit["members"]):
             sys.exit(f"scan_order: synchronizer {unit['members']} spans two domains")
@@ -86,6 +88,52 @@ def nearest_first(group, start):
     return ordered
 
 
+# Clock tree order
+# Once the tree is built, each flop carries the path of tree nets from the
+# root to its leaf. Sorted by that path, the flops of one leaf sit together
+# and neighbouring leaves share most of their clock path, so few links cross
+# leaves and those that do see little skew or derate. Within a leaf the
+# flops are taken nearest first.
+def by_leaf(units):
+    leaves = {}
+    for unit in units:
+        leaves.setdefault(unit["leaf"], []).append(unit)
+    ordered = []
+    for leaf in sorted(leaves):
+        here = (ordered[-1]["x"], ordered[-1]["y"]) if ordered else (0.0, 0.0)
+        ordered += nearest_first(leaves[leaf], here)
+    return ordered
+
+
+def cut(units, sizes):
+    groups, start = [], 0
+    for size in sizes:
+        groups.append(units[start:start + size])
+        start += size
+    return groups
+
+
+def centre(group):
+    return sum(unit["x"] for unit in group) / max(1, len(group))
+
+
+def tree_groups(compute, by_pin, targets):
+    ordered = by_leaf(compute)
+    chain_order = list(by_pin)
+    for _ in range(3):
+        sizes = [targets[by_pin.index(index)] for index in chain_order]
+        groups = fill(ordered, sizes)
+        ranked = sorted(range(len(groups)), key=lambda position: centre(groups[position]))
+        placed = [None] * len(groups)
+        for rank, position in enumerate(ranked):
+            placed[position] = by_pin[rank]
+        if placed == chain_order:
+            break
+        chain_order = placed
+    sizes = [targets[by_pin.index(index)] for index in chain_order]
+    return dict(zip(chain_order, fill(ordered, sizes)))
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: scan_order.py FLOPS CHAINS ORDER")
@@ -113,9 +161,15 @@ def main():
         if ring_size > sizes[ring_chain]:
             sys.exit(f"scan_order: {ring_size} ring flops do not fit in one chain of {sizes[ring_chain]}")
 
-    compute.sort(key=lambda unit: (unit["x"], unit["y"]))
     targets = [sizes[index] - (ring_size if index == ring_chain else 0) for index in by_pin]
-    groups = dict(zip(by_pin, fill(compute, targets)))
+    tree = all(unit["leaf"] is not None for unit in compute)
+    if any(unit["leaf"] is not None for unit in compute) and not tree:
+        sys.exit("scan_order: some flops have a clock leaf and some do not")
+    if tree:
+        groups = tree_groups(compute, by_pin, targets)
+    else:
+        compute.sort(key=lambda unit: (unit["x"], unit["y"]))
+        groups = dict(zip(by_pin, fill(compute, targets)))
 
     lengths = {}
     with open(sys.argv[3], "w") as handle:
@@ -125,14 +179,19 @@ def main():
                 order = nearest_first(ring, start)
                 last = order[-1]
                 order += [{"members": [LOCKUP]}]
-                order += serpentine(groups[index], (last["x"], last["y"]), finish)
+                order += groups[index] if tree else serpentine(groups[index], (last["x"], last["y"]), finish)
             else:
-                order = serpentine(groups[index], start, finish)
+                order = groups[index] if tree else serpentine(groups[index], start, finish)
             names = [name for unit in order for name in unit["members"]]
             for position, name in enumerate(names):
                 handle.write(f"{index}\t{position}\t{name}\n")
             lengths[index] = len([name for name in names if name != LOCKUP])
-    print(f"{total} scan flops in {chains} chains of {min(lengths.values())} to {max(lengths.values())}")
+    print(f"{total} scan flops in {chains} chains of {min(lengths.values())} to {max(lengths.values())}"
+          + (", in clock tree order" if tree else ", in placement order"))
+    if tree:
+        changes = sum(1 for index in range(chains) for first, second in zip(groups[index], groups[index][1:])
+                      if first["leaf"] != second["leaf"])
+        print(f"links between two clock leaves: {changes}")
     pairs = sum(1 for unit in units if len(unit["members"]) == 2)
     print(f"{pairs} synchronizers kept as first and second stage in a row")
     if ring_chain is not None:

@@ -123,9 +123,17 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_clock_pins {clk wclk rclk}
+# The SRAM clock pins are clocked this much before the registers' mean
+# arrival at SS, and the registers' latest arrival stays within the skew
+# limit less the guard of it.
+set sram_clock_advance_ps 30
+set sram_clock_skew_guard_ps 20
 set clock_buffer_site_x 8.3
 set clock_buffer_site_y 5.5
 set max_insertion_ps 350
+# Target for the latest register at the tree stage, which leaves 10 ps for
+# routing (route-3 moved it by 3.5 ps).
+set clock_insertion_target_ps 340
 set max_skew_ps 80
 set port_register_window_ps 47
 set setup_margin_ps 5
@@ -139,21 +147,18 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # M2 carries most of the pin access and the row rails' via landings, so it
 # keeps the most spare room for detailed routing.
 set route_layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-# Hold slack fell by 7 to 12 ps from global route to the extracted routed
-# layout, worst at the SRAM write data, and one data pin's slew rose to 336
-# ps against 320. A hold margin of 20 ps on every endpoint took 7,041 more
-# delay cells, so only the SRAM inputs get more: their hold uncertainty is
-# the constraints' 8 ps plus 15 ps during repair.
+# From global route to the extracted routed layout the SRAM inputs lost
+# 13.3 ps of hold slack at FF at the 99th percentile and 19.1 ps at worst,
+# mostly on the write data (route-3). A hold margin of 20 ps on every
+# endpoint took 7,041 more delay cells, so only the SRAM inputs get more:
+# their hold uncertainty is the constraints' 8 ps plus 15 ps during repair,
+# and the ECO mends the few that lose more. One data pin's slew also rose to
+# 336 ps against 320, hence the slew margin.
 set route_sram_hold_uncertainty_ps 23
 set route_slew_margin_percent 10
 
 # Detailed routing
 set route_iterations 64
-
-# ECO
-# Sign-off holds clock pins to 60 ps of slew at typical, where slews are
-# about 0.8 of those at SS.
-set clock_leaf_slew_ps 68
 
 # Finishing
 set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
