@@ -54,73 +54,15 @@ foreach term [$block getBTerms] {
     puts "port buffer on [$term getName]"
 }
 
-# Slow clock leaves
-# The leaves that carry the register files' clock pins, which the tree stage
-# hangs on the nearest leaf, gave up to 64 ps of clock slew at typical,
-# against 60. The SRAM clock pins of a slow leaf move to a copy of the leaf
-# buffer beside them, fed from the same net, so that the registers keep the
-# leaf as it was built. A slow leaf without SRAM pins gives its farther half
-# of the sinks to the copy instead. Moving the farther half of every slow
-# leaf put the SRAM pins and some port registers on the copy, whose clock
-# then reached them with 78 ps of slew at typical.
-set leaf_slews [dict create]
-foreach pin [all_registers -clock_pins] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || ![string match clknet_leaf* [$net getName]]} continue
-    set slew [get_property $pin slew_max]
-    if {![dict exists $leaf_slews [$net getName]] || $slew > [dict get $leaf_slews [$net getName]]} {
-        dict set leaf_slews [$net getName] $slew
-    }
-}
-set split_nets {}
-dict for {name slowest} $leaf_slews {
-    if {$slowest <= $clock_leaf_slew_ps} continue
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    set sinks [lsearch -all -inline -not -exact [$net getITerms] $driver]
-
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set ranked {}
-    foreach sink $sinks {
-        lassign [$sink getAvgXY] found x y
-        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $sink $x $y]
-    }
-    set far {}
-    foreach entry $ranked {
-        if {[[[[lindex $entry 1] getInst] getMaster] isBlock]} {
-            lappend far $entry
-        }
-    }
-    if {![llength $far]} {
-        set far [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
-    }
-    set x_sum 0
-    set y_sum 0
-    foreach entry $far {
-        incr x_sum [lindex $entry 2]
-        incr y_sum [lindex $entry 3]
-    }
-    set leaf [$driver getInst]
-    set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split]
-    $copy setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-    set copy_net [odb::dbNet_create $block [$net getName]_split]
-    $copy_net setSigType CLOCK
-    [$copy findITerm Y] connect $copy_net
-    foreach entry $far {
-        set sink [lindex $entry 1]
-        $sink disconnect
-        $sink connect $copy_net
-    }
-    lappend split_nets $net
-    puts [format "clock leaf %s split, %d of %d sinks moved, slowest sink %.1f ps" [$net getName] \
-        [llength $far] [llength $sinks] $slowest]
-}
 global_connect
 
 repair_design
 repair_setup_and_hold
+
+# The repair times the nets it changes from wire loads (EST-0027), and the
+# rest from the SPEF. This report, set against the extracted one of the
+# finish stage, shows what that estimate missed.
+report_corner_timing $report_dir/eco_repaired.txt "ECO repaired, routed parasitics and wire loads on changed nets"
 
 # Only new and resized cells move in legalization. The untouched ones are
 # locked around it and set back to placed after.
@@ -156,9 +98,16 @@ foreach name [dict keys $before] {
         puts "removed in the ECO: $name"
     }
 }
-foreach net $split_nets {
-    dict set touched [$net getName] $net
+# The tree is final from the tree stage on, so a clock net changed here is
+# named in the log.
+set clock_nets 0
+dict for {name net} $touched {
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "clock net changed in the ECO: $name"
+        incr clock_nets
+    }
 }
+puts "ECO clock nets changed: $clock_nets"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
