@@ -256,6 +256,19 @@ on average, so a two-offset PRB takes 384/LANES cycles and a one-offset PRB
 192/LANES when the stream is not otherwise limited. LANES is a parameter from
 3 to 6 and is set to 4 in the delivered block.
 
+Rows are read from the input window in stream order, each in the cycle whose
+group of LANES elements takes the row's first element. The stream does not
+pause inside a PRB. So if p is the place of a pass's first element in its
+group (0 to LANES-1), row m of the RE-pass is read floor((p + 4m) / LANES)
+cycles after its row 0, and the PRB's next RE-pass starts
+floor((p + 16) / LANES) cycles after it. At LANES = 4, p is always 0 and one
+row is read a cycle, so row m comes m cycles after row 0, rows 0 and 2 from
+the half's even SRAM and rows 1 and 3 from its odd SRAM. At LANES = 5 a group can hold
+the last row of one PRB and the first element of the next, whose reads may
+need different halves. That last row is then read one cycle early, beside
+the row before it, so that the two reads of one cycle always come from one
+half.
+
 After the lanes the datapath is R = ceil(LANES/4) rows wide. The DFT takes
 R rows a cycle, the holding register is R deep, and layer select and round
 handle R words of four layer slots a cycle.
@@ -375,7 +388,25 @@ Memories
 
 The window SRAMs never see a read and a write in one cycle, because the
 halves alternate. The register files have one read and one write port, both
-on ``clk``. Every SRAM chip enable is held off while ``scan_en`` is high.
+on ``clk``.
+
+An SRAM draws its access power in every cycle in which it is enabled, so each
+is enabled only in a cycle in which it is written, or read for a word that
+is used:
+
+- A window SRAM is enabled when an input row is written into it, and when
+  the transform reads a row from it. The read data register of the row's
+  parity takes the word in the next cycle, with the half select on its half.
+- An output SRAM is enabled when the transform writes a word, and when its
+  read lane reads a word for a beat. The lane captures the word in the next
+  cycle for its sample queue.
+- A register file's write port is enabled when a descriptor is pushed into
+  the FIFO, and its read port when the FIFO reads the next descriptor. The
+  head register takes that word before the next read.
+
+A compute reset may cut a read short, and the word is then dropped. No SRAM
+chip enable and no register file port enable is high while ``scan_en`` is
+high, because each SRAM's wrapper holds them off.
 
 Register ring
 -------------
