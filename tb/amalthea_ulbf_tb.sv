@@ -461,6 +461,45 @@ module amalthea_ulbf_tb;
     bit descriptors_generated = 1'b0;
     logic [127:0] generated_descriptor = '0;
 
+    // A stream of stream_prbs PRBs that the bench makes itself, for a run
+    // longer than a case file can hold. Beat 0 of each port is the reset
+    // discard. PRB k then uses the antenna beats and the descriptor of
+    // variant k mod STREAM_VARIANTS, kept from beat 1 on in antenna_beats and
+    // descriptor_beats, and its symbol number is k div SYMBOL_PRBS + 1.
+    localparam int STREAM_VARIANTS = 4;
+    localparam int SYMBOL_PRBS = 273;
+    int stream_prbs = 0;
+
+    function automatic logic [3:0] stream_symbol(int k);
+        return 4'(k / SYMBOL_PRBS + 1);
+    endfunction
+
+    function automatic bit stream_symbol_end(int k);
+        return k % SYMBOL_PRBS == SYMBOL_PRBS - 1 || k == stream_prbs - 1;
+    endfunction
+
+    // {tlast, tuser, tdata} of antenna beat i
+    function automatic logic [132:0] antenna_beat(int i);
+        int k = (i - 1) / 48;
+        int b = (i - 1) % 48;
+        if (stream_prbs == 0 || i == 0)
+            return antenna_beats[i][132:0];
+        return {b == 47 && stream_symbol_end(k), stream_symbol(k),
+                antenna_beats[1 + 48 * (k % STREAM_VARIANTS) + b][127:0]};
+    endfunction
+
+    // {tlast, tdata} of descriptor beat i
+    function automatic logic [128:0] descriptor_beat(int i);
+        logic [127:0] descriptor;
+        if (descriptors_generated && i > 0)
+            return {1'b1, generated_descriptor};
+        if (stream_prbs == 0 || i == 0)
+            return descriptor_beats[i][128:0];
+        descriptor = descriptor_beats[1 + (i - 1) % STREAM_VARIANTS][127:0];
+        descriptor[19:16] = stream_symbol(i - 1);
+        return {stream_symbol_end(i - 1), descriptor};
+    endfunction
+
     int cycle = 0;
     int antenna_last_cycle = 0;
     int reset_low_cycles = 0;
@@ -495,7 +534,7 @@ module amalthea_ulbf_tb;
             antenna_offer = 1'b1;
         antenna_tvalid <= antenna_offer;
         if (antenna_offer)
-            {antenna_tlast, antenna_tuser, antenna_tdata} <= antenna_beats[antenna_next][132:0];
+            {antenna_tlast, antenna_tuser, antenna_tdata} <= antenna_beat(antenna_next);
         else
             {antenna_tlast, antenna_tuser, antenna_tdata} <= 133'(junk(0));
 
@@ -507,9 +546,7 @@ module amalthea_ulbf_tb;
             descriptor_offer = 1'b1;
         descriptor_tvalid <= descriptor_offer;
         if (descriptor_offer)
-            {descriptor_tlast, descriptor_tdata} <= descriptors_generated && descriptor_next > 0
-                                                    ? {1'b1, generated_descriptor}
-                                                    : descriptor_beats[descriptor_next][128:0];
+            {descriptor_tlast, descriptor_tdata} <= descriptor_beat(descriptor_next);
         else
             {descriptor_tlast, descriptor_tdata} <= 129'(junk(1));
 
@@ -544,6 +581,29 @@ module amalthea_ulbf_tb;
         end
     endfunction
 
+    // PRB next_expected of the bench's own stream, against its variant's
+    // beats in alternate_beats with the PRB's symbol number
+    function automatic void check_stream_prb();
+        int v = next_expected % STREAM_VARIANTS;
+        logic [139:0] expected;
+        if (next_expected >= stream_prbs) begin
+            fail($sformatf("PRB out beyond the %0d of the stream", stream_prbs));
+            return;
+        end
+        if (out_length != 3)
+            fail($sformatf("PRB %0d of the stream has %0d beats, not 3", next_expected, out_length));
+        for (int b = 0; b < 3; b++) begin
+            expected = alternate_beats[3 * v + b];
+            expected[135:132] = stream_symbol(next_expected);
+            if (out_beats[b][136:0] !== expected[136:0]) begin
+                $display("  got      %h", out_beats[b][136:0]);
+                $display("  expected %h", expected[136:0]);
+                fail($sformatf("PRB %0d of the stream differs at beat %0d", next_expected, b));
+            end
+        end
+        next_expected++;
+    endfunction
+
     function automatic void check_prb();
         int found = -1;
         int last;
@@ -553,6 +613,11 @@ module amalthea_ulbf_tb;
         outputs_seen++;
         if (after_reset)
             outputs_after_reset++;
+
+        if (stream_prbs > 0) begin
+            check_stream_prb();
+            return;
+        end
 
         if (subsequence) begin
             last = realign_prb >= 0 ? realign_prb : prb_total - 1;
@@ -1357,6 +1422,65 @@ module amalthea_ulbf_tb;
                                counts_text(counts), taken));
     endtask
 
+    // A stream of one-offset, one-layer PRBs in symbols of 273, long enough
+    // (+prbs=N, 33,033 by default, 121 whole symbols) for prb_count to pass
+    // 32,768 and set its bit 15. Every PRB is checked, and so are all five
+    // counts at the end. It takes about 48 cycles a PRB, 1.6 million cycles
+    // in all, so it is not one of the runs in design.json.
+    task automatic run_prb_count();
+        logic [15:0] counts [5];
+        logic [15:0] expected [5];
+        logic [127:0] descriptor;
+        int prbs = 33033;
+        int shift = 2;
+        void'($value$plusargs("prbs=%d", prbs));
+        if (prbs < 1)
+            fail("bad +prbs");
+        phase = "setup";
+        case_name = "generated";
+
+        // Reset discard beats, then the variants
+        antenna_beats[0] = {3'b000, 1'b1, 4'(draw(0)), 128'(junk(0))};
+        descriptor_beats[0] = {3'b000, 1'b1, 128'(junk(1))};
+        for (int v = 0; v < STREAM_VARIANTS; v++) begin
+            for (int b = 0; b < 48; b++)
+                antenna_beats[1 + 48 * v + b] = {8'h00, 128'(junk(0))};
+            descriptor = '0;
+            descriptor[4:0] = 5'd1;
+            descriptor[7:6] = 2'(v);
+            descriptor[9:8] = 2'(3 - v);
+            descriptor[35:32] = 4'(draw(1));
+            descriptor_beats[1 + v] = {4'h0, descriptor};
+            compute_prb(1 + 48 * v, descriptor, shift, 3 * v);
+        end
+        antenna_count = 1 + 48 * prbs;
+        descriptor_count = 1 + prbs;
+        expected_count = 3 * prbs;
+        prb_total = prbs;
+        part_count = 1;
+        prepare_case();
+        write_shift(shift);
+        wait_exchange();
+        stream_prbs = prbs;
+
+        phase = "stream";
+        traffic_on = 1'b1;
+        wait_prbs(prbs);
+        if (antenna_next != antenna_count || descriptor_next != descriptor_count)
+            fail($sformatf("inputs not all taken: %s", progress()));
+        clock_cycles(300);
+        if (out_length != 0)
+            fail($sformatf("%0d layer beats out after the last PRB", out_length));
+        traffic_on = 1'b0;
+
+        read_counts(counts);
+        expected = '{16'd0, 16'd0, 16'd0, 16'd0, 16'(prbs)};
+        if (counts != expected)
+            fail($sformatf("status reads %s after a stream of %0d PRBs, expected %s", counts_text(counts), prbs,
+                           counts_text(expected)));
+        $display("%0d PRBs out in %0d cycles, prb_count reads %0d (%h)", prbs, cycle, counts[4], counts[4]);
+    endtask
+
     // More one-descriptor symbols than symbol_drop_count can count. A PRB of
     // symbol 0 waits at the head, and every descriptor symbol is 12, which
     // is older, so rule 2 drops each of them.
@@ -1571,6 +1695,7 @@ module amalthea_ulbf_tb;
             "reset_stall": run_reset_stall();
             "first_cycle": run_first_cycle();
             "ring": run_ring();
+            "prb_count": run_prb_count();
             default: fail({"unknown +test=", test_name});
         endcase
         if ($value$plusargs("symbol_drops=%d", drops))

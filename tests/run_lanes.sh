@@ -1,6 +1,7 @@
 #!/bin/bash
-# Builds the bench with its internal checks at LANES = 3, 4, 5 and 6 and runs
-# every bench run but the workload at each
+# Builds the bench with its internal checks at LANES = 3, 4, 5 and 6, runs
+# every bench run but the workload at each, and at LANES 4 also the run of
+# 33,033 PRBs that takes prb_count past 32,768
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,7 +35,11 @@ for lanes in 3 4 5 6; do
         continue
     fi
 
-    for run in "${runs[@]}"; do
+    lane_runs=("${runs[@]}")
+    if [ "$lanes" -eq 4 ]; then
+        lane_runs+=("+test=prb_count +watchdog_us=2000")
+    fi
+    for run in "${lane_runs[@]}"; do
         name=$(echo "$run" | tr -d '+' | tr ' ' ',')
         log="$build/$name.log"
         start=$(date +%s%N)
