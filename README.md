@@ -46,7 +46,7 @@ parasitics, in both modes at SS, TT and FF.
 | power | no limit | 125.7 mW at TT on the workload, 88.4 mW of it in the SRAM models (an estimate) | route-3 (`e6491a6`), sign-off |
 | DRC, LVS | no error | DRC: no error in the 75 of 374 windows that the deck sampled. LVS: no open and no short, traced without device extraction, since the kit has no LVS deck | route-3 (`e6491a6`), sign-off |
 | coverage | 90% of lines and branches | 99.3% and 95.1% | route-3 (`e6491a6`), sign-off; also in CI at `167f914` |
-| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | route-3 (`e6491a6`), sign-off; also in CI at `167f914` |
+| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | route-3 (`e6491a6`), sign-off; also in CI at `167f914`, and `signoff run --only lock,design,bench,coverage,mutants` at `3fd9b53` |
 
 The runs are described in [runs/](runs/README.rst), and
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
@@ -86,10 +86,14 @@ Open:
 - Antennas were not checked, since the kit has no antenna rules. LVS traced
   the metal to the cells' pins and extracted no device, since the kit has
   no LVS deck. Sign-off's `crossings` check did not search the shift mode.
-- Five mutants survive with no port-visible effect at LANES 4 (two SRAM
-  chip enables held on, an odd-row read one cycle early, a queue's reset
-  value, and bit 15 of `prb_count`, which needs 32,768 PRBs to show),
-  listed in `tb/README.rst`.
+- Five mutants of sign-off's draw survive its bench, which stays at the
+  ports, at LANES 4 (two SRAM chip enables held on, an odd-row read one
+  cycle early, a queue's fill reset value, and bit 15 of `prb_count`, which
+  needs 32,768 PRBs to show). The bench's internal checks and its
+  `prb_count` run, which only the project's own RTL builds run, catch all
+  five (`python3 tests/check_demos.py` at `3fd9b53`), but sign-off's figure
+  stays 29 of 30 and 16 of 20. The [testbench notes](tb/README.rst) give the
+  details.
 - The SRAM timing and power rest on typical-only models, so those figures
   are estimates.
 
@@ -108,7 +112,8 @@ Verilog, KLayout and Python 3, with the ASAP7 platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the ring chain and LANES 3 to 6 benches, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the ring chain and the LANES 3 to 6 benches with the internal checks and the `prb_count` run, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `python3 tests/check_demos.py` | builds the bench on twelve bad inputs and passes only if each fails with its expected line (about 13 minutes) |
 | `make place` | synthesis to detailed placement, in `build/amalthea_ulbf/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
