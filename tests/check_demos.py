@@ -2,14 +2,15 @@
 """Failing demonstrations of the bench's own checks.
 
 Each demonstration builds the bench on a bad input, a copy of the RTL, the
-bench or the internal checks with one hand edit under build/check_demos/,
+bench or the internal checks with one edit under build/check_demos/,
 runs one bench run, and passes only if the run fails with the expected
 BENCH FAIL line. A control builds the scan pulse bench on the real RTL and
 passes only if no chip enable is seen high while scan_en is high.
 
 Five of the edits are the sign-off mutants that survive the ports (the
-testbench notes, section Mutants that survive the ports), applied by hand. The rest break a
-check that no mutant reaches. Each build takes about a minute.
+testbench notes, section Mutants that survive the ports), written out as
+source edits. The rest break a check that no mutant reaches. Each build
+takes about a minute.
 
     python3 tests/check_demos.py            every demonstration
     python3 tests/check_demos.py m91 m30    some of them
