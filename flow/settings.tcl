@@ -39,6 +39,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 set scan_flop_pattern {DFFHQNx*}
 
 # Floorplan
+set die_width 211.302
+set die_height 169.020
 set start_utilization 0.54
 set aspect_ratio 1.25
 set core_margin 2.16
