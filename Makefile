@@ -151,15 +151,16 @@ $(BUILD_DIR)/eco_final.odb: $(STAMPS)/eco.sum
 eco: $(BUILD_DIR)/eco_final.odb
 
 # Hand-off views of the final layout
-# VIEWS_DB and VIEWS_SPEF name another layout to try them on, with make's -o
-# on that database so that its stage does not run again. With VIEWS_SPEF
-# empty the wires are estimated from placement, and with VIEWS_GDS empty no
-# GDS is copied.
+# VIEWS_DB, VIEWS_SPEF and VIEWS_CHAINS name another layout and its scan
+# order to try them on, with make's -o on that database so that its stage
+# does not run again. With VIEWS_SPEF empty the wires are estimated from
+# placement, and with VIEWS_GDS empty no GDS is copied.
 VIEWS_DB ?= $(BUILD_DIR)/eco_final.odb
 VIEWS_SPEF ?= $(BUILD_DIR)/eco_final.spef
 VIEWS_GDS ?= $(BUILD_DIR)/eco_final.gds
+VIEWS_CHAINS ?= $(BUILD_DIR)/scan_chains.tsv
 VIEWS_DIR := $(BUILD_DIR)/views
-export VIEWS_DB VIEWS_SPEF
+export VIEWS_DB VIEWS_SPEF VIEWS_CHAINS
 
 views: $(VIEWS_DB)
 	@mkdir -p $(VIEWS_DIR) $(LOGS) $(REPORTS)
@@ -167,6 +168,7 @@ views: $(VIEWS_DB)
 	$(call run,views_ff,VIEWS_CORNER=ff $(OPENROAD) flow/views.tcl)
 	$(call run,views_func,VIEWS_MODE=func $(OPENROAD) flow/views_constraints.tcl)
 	$(call run,views_shift,VIEWS_MODE=shift $(OPENROAD) flow/views_constraints.tcl)
+	$(call run,views_scan,$(OPENROAD) flow/scan_description.tcl)
 	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS_DIR)/amalthea_ulbf.gds)
 	$(if $(VIEWS_SPEF),cp $(VIEWS_SPEF) $(VIEWS_DIR)/amalthea_ulbf.spef)
 
