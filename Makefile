@@ -215,3 +215,4 @@ FORCE:
 
 include tests/test.mk
 -include flow/checks.mk
+include flow/views.mk
