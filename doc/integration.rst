@@ -88,18 +88,39 @@ Hand-off views
 
    * - view
      - contents
+     - checked against
    * - GDS
      - layout of the block
+     - the LEF: outline, and every pin shape with its label
    * - LEF
      - outline, pins and blockages for chip placement and routing
+     - the frozen die of the flow settings, the pin edges and layers of the
+       floorplan, the bump sites of the power grid, and a free path past the
+       blockages to every signal pin
    * - Liberty
      - timing models at SS (setup) and FF (hold)
+     - ``check-views-liberty`` and ``check-views-chip``
    * - netlist
-     - scan-inserted gate-level netlist
+     - scan-inserted gate-level netlist without taps and fill
+     - the block database: cells of each type, and every chain of the scan
+       description connected from ``scan_in`` to ``scan_out``
+   * - scan description
+     - the 16 chains with their ports, flops in shift order, lockup latch,
+       segment clocks and ``scan_en`` at 1, in the format given in its header
+     - the block database, whose nets it is traced from, and the chain order
+       of global placement
    * - SDC
      - constraints for ``func`` and for ``shift``
+     - not checked by ``make check-views``
    * - SPEF
      - parasitics of the routed block
+     - not checked by ``make check-views``
+
+``make views`` writes the views and stops if the traced chains differ from
+the chain order of placement. ``make check-views`` then runs the other checks
+of the last column, each one even after another has failed, and fails if any
+of them fails. ``make check-views-demo`` shows each check failing on a
+damaged copy of its view.
 
 The kit's ``fakeram_256x128`` and ``fakeregfile_64x64`` are abstract models
 with no layout and one typical timing for all corners. The GDS therefore
