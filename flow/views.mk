@@ -14,7 +14,7 @@ VIEWS_DEMOS := check-views-scan-demo check-views-lef-demo check-views-gds-demo c
 .PHONY: check-views check-views-demo $(VIEWS_PARTS) $(VIEWS_DEMOS)
 
 define require_view
-	@test -f $(1) || { echo "$(1) does not exist, run make views first"; exit 2; }
+	@test -f $(1) || { echo "$(1) does not exist"; exit 2; }
 endef
 
 # Every part runs, also after an earlier one has failed.
@@ -32,6 +32,7 @@ check-views:
 # The expected die comes from the settings. VIEWS_EXPECT_DIE="WIDTH HEIGHT"
 # replaces it, to try the checks on a layout of another size.
 $(VIEWS_BLOCK): FORCE
+	@rm -f $@
 	$(call require_view,$(VIEWS_DB))
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@VIEWS_BLOCK=$@ $(OPENROAD) flow/views_block.tcl > $(VIEWS_CHECK_DIR)/block.log 2>&1 || \
