@@ -18,7 +18,7 @@ VIEWS_OPENROAD := openroad -no_init -no_splash -exit
 VIEWS_STA := sta -no_init -no_splash -exit
 VIEWS_CORNERS := ss ff
 
-.PHONY: check-views-liberty check-views-liberty-demo
+.PHONY: check-views-liberty check-views-chip check-views-liberty-demo check-views-chip-demo
 
 define views_require
 	@test -f $(1) || { echo "$(1) does not exist"; exit 2; }
@@ -39,6 +39,15 @@ check-views-liberty: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECKS)/block_$(c
 	for corner in $(VIEWS_CORNERS); do \
 	    VIEWS_SESSION=model VIEWS_CORNER=$$corner VIEWS_WORK=$(VIEWS_CHECKS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_BLOCK_DB) \
 	        $(VIEWS_STA) flow/check_views_liberty.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Four instances at chip level from the LEF and Liberty views
+check-views-chip:
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner CHIP_DIR=$(VIEWS_CHECKS)/four_instances \
+	        $(VIEWS_OPENROAD) flow/check_four_instances.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -65,5 +74,13 @@ check-views-liberty-demo: $(VIEWS_CHECKS)/block_ss.txt
 	@! cmp -s $(VIEWS_DIR)/amalthea_ulbf_ss.lib $(VIEWS_DEMO)/stretched_ss.lib || { echo "check-views-liberty-demo: the edit found nothing"; exit 2; }
 	$(call views_expect_failure,VIEWS_SESSION=model VIEWS_CORNER=ss VIEWS_WORK=$(VIEWS_CHECKS) VIEWS_LIB=$(VIEWS_DEMO)/stretched_ss.lib \
 	    VIEWS_DB=$(VIEWS_BLOCK_DB) $(VIEWS_STA) flow/check_views_liberty.tcl,check-views-liberty-demo,^FAIL antenna_tvalid: setup slack)
+
+# A 300 um channel makes each ring hop too long for one repeater, and
+# ring_clk reaching ulbf2 250 ps late breaks hold on the hop into it.
+check-views-chip-demo:
+	$(call views_expect_failure,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=ss CHIP_DIR=$(VIEWS_DEMO)/long_hop CHIP_SPACING=300 \
+	    $(VIEWS_OPENROAD) flow/check_four_instances.tcl,check-views-chip-demo-hop,^FAIL ulbf0 -> ulbf1: slew)
+	$(call views_expect_failure,VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=ff CHIP_DIR=$(VIEWS_DEMO)/late_clock CHIP_LATE_RING_CLK="ulbf2 250" \
+	    $(VIEWS_OPENROAD) flow/check_four_instances.tcl,check-views-chip-demo-clock,^FAIL ulbf1 -> ulbf2: hold slack)
 
 endif
