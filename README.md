@@ -125,3 +125,34 @@ Verilog, KLayout and Python 3, with the ASAP7 platform under `$FLOW_HOME`.
 Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [design review](doc/design_review.rst),
 [integration notes](doc/integration.rst), [testbench](tb/README.rst).
+
+## Model
+
+`model/ulbf_model.py` is the bit-exact reference model of the block, from the
+ports in to the ports out. `model/make_cases.py` runs it on every case and
+writes each case's inputs, expected layer beats and expected counts into its
+folder under `tests/cases/` ([test cases](tests/cases/README.rst), section
+Files). The testbench plays a case into the RTL and compares every layer beat
+and the five counts with those files, so the RTL is compared with the model's
+output for that case. From the repository's root:
+
+```sh
+python3 model/make_cases.py --check
+python3 -c 'import sys; sys.path.insert(0, "model"); import make_cases; from pathlib import Path; expected, computed = make_cases.replay(Path("tests/cases/arithmetic")); print("model matches the case files" if expected == computed else "model differs from the case files")'
+mkdir -p build/bench/rtl
+verilator --binary --timing -j 2 -Wno-fatal --top-module amalthea_ulbf_tb -Mdir build/bench/rtl -o bench tb/amalthea_ulbf_tb.sv rtl/*.v tb/macros/*.v tb/cells/*.v
+build/bench/rtl/bench +test=directed +cases=arithmetic +period_ns=0.941
+```
+
+The first command runs the model on every case and fails if a committed file
+differs from its output. The second runs it on one case folder and compares
+the beats and counts. The last two build the bench on the RTL and play the
+`arithmetic` case, which ends with `BENCH PASS`. Where the RTL and the model
+differ, the bench prints the PRB, the beat, the beat it got and the expected
+one, and ends with `BENCH FAIL`. The bench reads `tests/cases/` from the
+working directory, so it must run from the root. The other cases and runs
+take the plusargs of the [testbench notes](tb/README.rst), section Runs. This
+build leaves out the internal checks, which `tests/run_lanes.sh` adds. After
+a change to the model, `python3 model/make_cases.py` writes the cases again.
+At `93396ab` the check took 2 s, the build 66 s on two threads and the run
+0.2 s.
