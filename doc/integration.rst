@@ -553,7 +553,7 @@ Hand-off views
        testbench, which compares every layer beat with the model's output
 
 ``make views`` writes the views and stops if the traced chains differ from
-the chain order of placement. ``make check-views`` then runs the checks of the
+the chain order that the clock tree stage wrote (``scan_chains.tsv``). ``make check-views`` then runs the checks of the
 last column for the GDS, LEF, Liberty and netlist views, each one even after
 another has failed, and fails if any of them fails. ``make check-views-demo`` shows each check failing
 on a damaged copy of its view.
