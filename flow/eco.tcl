@@ -121,8 +121,43 @@ puts "ECO nets to route again: [dict size $touched]"
 # Detailed route of the changed nets
 # The router runs only when the ECO changed something. Markers left here do
 # not stop the flow, since sign-off's routing check fails on any of them.
+#
+# The router can stop with DRT-1231 on a pin next to a new cell whose net
+# the ECO did not touch (the scan enable of a flop in the final run). That
+# net's wires are destroyed too and the route runs again.
 if {[dict size $touched]} {
-    detailed_route -droute_end_iter $route_iterations -output_drc $report_dir/eco_drc.rpt -verbose 1
+    set rounds 0
+    while 1 {
+        set log $report_dir/eco_route_$rounds.log
+        set route [list detailed_route -droute_end_iter $route_iterations -output_drc $report_dir/eco_drc.rpt -verbose 1]
+        if {![catch {tee -file $log $route} message]} break
+        set found 0
+        foreach file [list $log $build_dir/logs/eco.log] {
+            if {$found || ![file exists $file]} continue
+            set channel [open $file]
+            set matches [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+            close $channel
+            if {[llength $matches]} {
+                set pin_name [lindex $matches end]
+                set found 1
+            }
+        }
+        if {!$found || [incr rounds] > 3} {
+            error "ECO detailed route: $message"
+        }
+        set slash [string last / $pin_name]
+        set instance [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$instance eq "NULL"} {
+            error "ECO detailed route: no instance for $pin_name"
+        }
+        set net [[$instance findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        puts "ECO: no access point at $pin_name, net [$net getName] routed again"
+        global_route -start_incremental
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+    }
     set channel [open $report_dir/eco_drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
