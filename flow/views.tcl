@@ -51,8 +51,13 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir
 # Abstract and netlist, once
 # The abstract keeps the outlines of the obstructions, closed over gaps of up
 # to ten pitches, since covering each used layer whole would also cover the
-# pins on M4 and M5.
+# pins on M4 and M5. The clock ports are marked as clocks on the way out,
+# since the layout's terminals say SIGNAL.
 if {$corner eq "ss"} {
+    set block [ord::get_db_block]
+    foreach clock {clk ring_clk} {
+        [$block findBTerm $clock] setSigType CLOCK
+    }
     write_abstract_lef $views_dir/$design.lef
     write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $views_dir/$design.v
 }

@@ -62,6 +62,13 @@ foreach track $m5_grid {
 foreach terminal [$block getBTerms] {
     set name [$terminal getName]
     set type [$terminal getSigType]
+
+    # The terminals of the clock ports say SIGNAL, and the views mark them
+    # as clocks from their nets.
+    set net [$terminal getNet]
+    if {$type eq "SIGNAL" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set type CLOCK
+    }
     if {$type in {POWER GROUND}} {
         puts $channel "port $name [$terminal getIoType] $type"
         continue
