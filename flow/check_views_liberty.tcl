@@ -145,6 +145,31 @@ proc clock_tree_midpoint {clock} {
 }
 set model_mean [dict create clk [clock_tree_midpoint clk] ring_clk [clock_tree_midpoint ring_clk]]
 
+# Budget reference from the model
+# A model that states the late and early arrival of the register that
+# sign-off counts the budgets from is read as it says. Without them, the
+# mean derated as the block's timer derates a clock path stands in.
+proc budget_reference {clock} {
+    set found {}
+    foreach side {late early} {
+        set pattern [format {pin\("%s"\) \{(?:(?!pin\().)*?budget_reference_%s : ([-0-9.]+);} $clock $side]
+        if {[regexp $pattern $::liberty_text -> value]} {
+            lappend found $value
+        }
+    }
+    if {[llength $found] == 2} {
+        puts [format "budget reference of %s from the model: late %s ps, early %s ps after the pin" $clock {*}$found]
+        return $found
+    }
+    if {[llength $found] == 1} {
+        puts "check_views_liberty: the model states one budget reference of $clock, not both"
+        exit 2
+    }
+    set mean [dict get $::model_mean $clock]
+    return [list [expr {1.05 * $mean}] [expr {0.95 * $mean}]]
+}
+set model_reference [dict create clk [budget_reference clk] ring_clk [budget_reference ring_clk]]
+
 # Wrapper around the model
 set names {}
 set declarations {}
@@ -173,8 +198,7 @@ link_design wrapper
 
 # Constraints of the block
 # These follow constraints/func.sdc. The budgets count from the model's clock
-# pin plus the mean arrival, derated as the block's timer derates its
-# reference register: late for setup and early for hold.
+# pin plus the budget reference: late for setup and early for hold.
 create_clock -name clk -period 941 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -191,14 +215,14 @@ foreach port [get_ports *] {
     set budget [budget_of [get_full_name $port]]
     if {$budget eq ""} continue
     lassign $budget clock value
-    set mean [dict get $model_mean $clock]
+    lassign [dict get $model_reference $clock] late early
     set reference [list -clock $clock -reference_pin [get_pins block/$clock]]
     if {[get_property $port direction] eq "input"} {
-        set_input_delay {*}$reference -max [expr {$value + 1.05 * $mean}] $port
-        set_input_delay {*}$reference -min [expr {0.95 * $mean}] $port
+        set_input_delay {*}$reference -max [expr {$value + $late}] $port
+        set_input_delay {*}$reference -min $early $port
     } else {
-        set_output_delay {*}$reference -max [expr {$value - 1.05 * $mean}] $port
-        set_output_delay {*}$reference -min [expr {-0.95 * $mean}] $port
+        set_output_delay {*}$reference -max [expr {$value - $late}] $port
+        set_output_delay {*}$reference -min [expr {-$early}] $port
     }
 }
 
