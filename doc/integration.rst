@@ -98,7 +98,7 @@ Hand-off views
        floorplan, the bump sites of the power grid, and a free path past the
        blockages to every signal pin
    * - Liberty
-     - timing models at SS (setup) and FF (hold)
+     - timing models at SS and FF, each for setup and hold
      - ``check-views-liberty`` and ``check-views-chip``
    * - netlist
      - scan-inserted gate-level netlist without taps and fill
@@ -121,6 +121,37 @@ the chain order of placement. ``make check-views`` then runs the other checks
 of the last column, each one even after another has failed, and fails if any
 of them fails. ``make check-views-demo`` shows each check failing on a
 damaged copy of its view.
+
+Each Liberty model times the block at its corner as sign-off does, with the
+5% derate of the block's constraints. The setup and hold arcs hold that
+derate already, so the chip derates only delays (``-cell_delay``) on the
+instances. Clock-to-output and clock tree arcs are in nominal terms, for
+the chip to derate as it derates its own cells, and each output has two
+clock-to-output arcs, the latest path and, marked ``min_delay_flag``, the
+earliest, which sets hold. The block was timed with a ``BUFx4_ASAP7_75t_R``
+on every input, as the interface document (section Port timing) assumes of
+the chip, and each arc counts from the pin with that cell's delay into the
+pin taken out again, so the chip's own driver adds it back.
+
+Each clock pin carries three figures in ps after the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attribute
+     - figure
+   * - ``mean_clock_arrival``
+     - mean register arrival, to balance the chip's tree against
+   * - ``budget_reference_late``
+     - late arrival of the register that sign-off counts the port budgets
+       from, for setup
+   * - ``budget_reference_early``
+     - early arrival of the same register, for hold
+
+A chip that counts each budget of the interface document from these two
+times every port as the block's sign-off does. ``VDD`` and ``VSS`` are power
+and ground pins, every signal pin has the kit's 320 ps transition limit, and
+every output a capacitance limit from its output buffer.
 
 The kit's ``fakeram_256x128`` and ``fakeregfile_64x64`` are abstract models
 with no layout and one typical timing for all corners. The GDS therefore
