@@ -1,8 +1,6 @@
-# Delay of each input's driving cell into the pin's capacitance alone, as a
-# top that uses the Liberty view computes it, for views.tcl
+# Delay of each input's driving cell into the bare pin, for views.tcl
 
-# Ports, their driving cell and pin capacitance from VIEWS_DRIVE, one per
-# line; the delays go to VIEWS_DRIVE_DELAYS
+# Libraries, and ports with their driving cell and pin capacitance
 foreach library $::env(VIEWS_DRIVE_LIBRARIES) {
     read_liberty $library
 }
@@ -13,7 +11,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# One feedthrough a port, loaded with the pin's capacitance
+# One feedthrough per port, loaded with the pin's capacitance
 set netlist $::env(VIEWS_DRIVE_DELAYS).v
 set file [open $netlist w]
 set names {}
@@ -29,6 +27,7 @@ close $file
 read_verilog $netlist
 link_design drive
 
+# Delays
 create_clock -name drive -period 1000
 set_input_delay 0 -clock drive [all_inputs]
 set file [open $::env(VIEWS_DRIVE_DELAYS) w]

@@ -1,14 +1,13 @@
-# Port timing of the block as write_timing_model measures it, from each
-# port's source
+# Port timing of the block as write_timing_model measures it
 
 # Worst margin of every input port to each clock, and the latest and
 # earliest clock-to-output of every output port, one row each:
 #   input PORT CLOCK setup|hold rise|fall PS
 #   output PORT CLOCK late|early rise|fall PS
-# The margins follow write_timing_model: the data delay from the port less
-# the capture clock's latency plus the library check for setup, and the
-# other way round for hold, the larger over all endpoints. Clock-to-output
-# counts from the launching edge.
+# The margins follow write_timing_model: the data delay from the port's
+# source, before its driving cell, less the capture clock's latency plus the
+# library check for setup, and the other way round for hold, the larger over
+# all endpoints. Clock-to-output counts from the launching edge.
 proc port_timing {} {
     set clock_pins {}
     foreach clock [all_clocks] {
