@@ -524,7 +524,7 @@ Hand-off views
        floorplan, the bump sites of the power grid, and a free path past the
        obstructions to every signal pin
    * - Liberty
-     - timing models at SS (setup) and FF (hold)
+     - timing models at SS and FF, each for setup and hold
      - the block's own port timing of the routed layout at both corners
        (``check-views-liberty``), and four instances on the ring
        (``check-views-chip``)
@@ -536,7 +536,7 @@ Hand-off views
      - the 16 chains with their ports, flops in shift order, lockup latch,
        segment clocks and ``scan_en`` at 1
      - the block database, whose nets it is traced from, and the chain order
-       of placement
+       that the clock tree stage wrote
    * - SDC
      - constraints for ``func`` and for ``shift``
      - not checked by ``make check-views``
@@ -558,11 +558,41 @@ last column for the GDS, LEF, Liberty and netlist views, each one even after
 another has failed, and fails if any of them fails. ``make check-views-demo`` shows each check failing
 on a damaged copy of its view.
 
-Route-3's views were checked less than that. Both Liberty models were read
-back in OpenSTA and the LEF in OpenROAD, and ``check-views-liberty`` and
-``check-views-chip`` ran on them at ``03f1f61``. The chip check passed. The
-Liberty check failed at both corners, where the models show more slack than
-the block by more than its 5 ps tolerance, although every port meets its
-budget in the models. These views have not been held to the LEF, GDS and
-netlist checks, whose frozen die and scan description they predate. The SDC
-and SPEF views have not been checked.
+The views of run final and the result of ``make check-views`` on them are
+given in the closure record of the runs (runs/2026-12-22-closure.rst).
+
+Each Liberty model times the block at its corner as sign-off does, with the
+5% derate of the block's constraints. The setup and hold arcs hold that
+derate already, so the chip derates only delays (``-cell_delay``) on the
+instances. Clock-to-output and clock tree arcs are in nominal terms, for
+the chip to derate as it derates its own cells, and each output has two
+clock-to-output arcs, the latest path and, marked ``min_delay_flag``, the
+earliest, which sets hold. The block was timed with a ``BUFx4_ASAP7_75t_R``
+on every input, as the interface document (section Port timing) assumes of
+the chip, and each arc counts from the pin with that cell's delay into the
+pin taken out again, so the chip's own driver adds it back.
+
+Each clock pin carries three figures in ps after the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attribute
+     - figure
+   * - ``mean_clock_arrival``
+     - mean register arrival, to balance the chip's tree against
+   * - ``budget_reference_late``
+     - late arrival of the register that sign-off counts the port budgets
+       from, for setup
+   * - ``budget_reference_early``
+     - early arrival of the same register, for hold
+
+A chip that counts each budget of the interface document from these two
+times every port as the block's sign-off does. ``VDD`` and ``VSS`` are power
+and ground pins, every signal pin has the kit's 320 ps transition limit, and
+every output a capacitance limit from its output buffer.
+
+The kit's ``fakeram_256x128`` and ``fakeregfile_64x64`` are abstract models
+with no layout and one typical timing for all corners. The GDS therefore
+holds no layout for the ten macros, and timing figures that rest on them are
+estimates.
