@@ -559,7 +559,7 @@ another has failed, and fails if any of them fails. ``make check-views-demo`` sh
 on a damaged copy of its view.
 
 The views of run final and the result of ``make check-views`` on them are
-given in the closure record of the runs (runs/2026-12-22-closure.rst).
+given in the run record "Closure at the frozen outline", section Views.
 
 Each Liberty model times the block at its corner as sign-off does, with the
 5% derate of the block's constraints. The setup and hold arcs hold that
