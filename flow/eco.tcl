@@ -57,6 +57,7 @@ foreach term [$block getBTerms] {
 global_connect
 
 repair_design
+set hold_margin_ps $eco_hold_margin_ps
 repair_setup_and_hold
 
 # The repair times the nets it changes from wire loads (EST-0027), and the

@@ -160,6 +160,13 @@ set route_slew_margin_percent 10
 # Detailed routing
 set route_iterations 64
 
+# ECO
+# The ECO repairs hold to 0 ps, on the SPEF of the routed layout itself. With
+# the 5 ps of the earlier stages it put 20 delay cells beside routed pins in
+# run final, where none was below 0, and its detailed route then stopped at
+# a pin without access (DRT-1231) and ended with 364 markers.
+set eco_hold_margin_ps 0
+
 # Finishing
 set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 set layer_map $platform_dir/KLayout/asap7.lyt
