@@ -1,8 +1,11 @@
 # Timing checks of the hand-off views, which also run alone with
 # make -f flow/views_timing.mk
 
-ifndef VIEWS_TIMING_MK
-VIEWS_TIMING_MK := $(lastword $(MAKEFILE_LIST))
+# flow/views.mk names this file in VIEWS_TIMING_MK before it includes it,
+# so the guard against a second inclusion has a name of its own.
+ifndef VIEWS_TIMING_INCLUDED
+VIEWS_TIMING_INCLUDED := 1
+VIEWS_TIMING_MK ?= $(lastword $(MAKEFILE_LIST))
 
 BUILD_DIR ?= build/amalthea_ulbf
 VIEWS_DIR ?= $(BUILD_DIR)/views
