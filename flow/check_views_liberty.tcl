@@ -143,7 +143,18 @@ proc clock_tree_midpoint {clock} {
     }
     return [expr {($min + $max) / 2.0}]
 }
-set model_mean [dict create clk [clock_tree_midpoint clk] ring_clk [clock_tree_midpoint ring_clk]]
+# A model that states the mean arrival is read as it says. The midpoint
+# missed final's mean by 5.2 ps at SS, where the earliest sink is a register
+# file clock pin at 230.4 ps and the spread around the mean is uneven.
+proc stated_mean {clock} {
+    set pattern [format {pin\("%s"\) \{(?:(?!pin\().)*?mean_clock_arrival : ([-0-9.]+);} $clock]
+    if {[regexp $pattern $::liberty_text -> value]} {
+        puts [format "mean arrival of %s from the model: %s ps after the pin" $clock $value]
+        return $value
+    }
+    return [clock_tree_midpoint $clock]
+}
+set model_mean [dict create clk [stated_mean clk] ring_clk [stated_mean ring_clk]]
 
 # Budget reference from the model
 # A model that states the late and early arrival of the register that
