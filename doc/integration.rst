@@ -9,12 +9,15 @@ routes to its pins from the channels around it. The ports and their timing
 budgets are listed in the interface document, and the function in the block
 specification.
 
-Figures that come from a layout are those of route-3 after its second ECO
-(run route-3, ECO 2, at ``e6491a6``), whose views ``make views`` wrote at
-``167f914``. That layout still has the earlier die of 210.708 x 169.290 um.
-The final layout has the frozen die given below. Each table of layout
-figures has a column for run final, which is filled once that run has been
-signed off, and until then the route-3 column stands in for it.
+Figures that come from a layout are given for run final, the layout of the
+frozen die given below (RTL of ``e6491a6``, flow of ``aeadd40`` with the ECO
+of ``3d8a482``), whose views ``make views`` wrote at ``1ad80f0``, and beside
+them for route-3 after its second ECO (``e6491a6``), which had the earlier
+die of 210.708 x 169.290 um. The final figures are sign-off's and the
+project's scripts' of that run (runs, record "Closure at the frozen
+outline"). Run final passes sign-off, but its ``clk`` skew at SS and one
+register's fanout fail the project's scripts, so the block is not signed
+off.
 
 Placement
 ---------
@@ -143,16 +146,16 @@ testbench, which sends sustained two-offset 16-layer PRBs.
      - final
    * - power at TT on the workload
      - 125.7 mW (estimate)
-     -
+     - 123.9 mW (estimate)
    * - of which in the SRAM models
      - 88.4 mW (estimate)
-     -
+     - 88.4 mW (estimate)
    * - static IR drop on ``VDD``
      - 1.50% (estimate)
-     -
+     - 1.50% (estimate)
    * - static IR drop on ``VSS``
      - 2.47% (estimate)
-     -
+     - 2.47% (estimate)
 
 The route-3 figures are from the sign-off run of route-3, ECO 2
 (``e6491a6``). The kit's ``fakeram_256x128`` and ``fakeregfile_64x64`` are
@@ -187,37 +190,37 @@ chip balances its tree against the mean arrival in the table below.
      - final
    * - ``clk`` pin centre (x, y)
      - (5.148, 0.042) um
-     -
+     - (5.148, 0.042) um
    * - ``ring_clk`` pin centre (x, y)
      - (109.260, 0.042) um
-     -
+     - (109.260, 0.042) um
    * - ``clk`` mean register arrival, SS
      - 280.3 ps
-     -
+     - 270.2 ps
    * - ``clk`` mean register arrival, FF
      - 190.5 ps
-     -
+     - 184.0 ps
    * - ``ring_clk`` mean register arrival, SS
      - 129.9 ps
-     -
+     - 134.7 ps
    * - ``ring_clk`` mean register arrival, FF
      - 81.6 ps
-     -
+     - 84.4 ps
    * - ``clk`` insertion and skew, SS
      - 269.3 to 322.2 ps, 52.9 ps
-     -
+     - 230.4 to 319.8 ps, 89.5 ps (over the 80 ps limit)
    * - ``clk`` insertion and skew, FF
      - 182.4 to 218.2 ps, 35.8 ps
-     -
+     - 158.1 to 216.4 ps, 58.4 ps
    * - ``ring_clk`` skew, SS and FF
      - 9.5 ps and 8.2 ps
-     -
+     - 9.6 ps and 8.4 ps
    * - Liberty model midpoint, ``clk``, SS and FF
      - 269.3 ps and 185.0 ps
-     -
+     - the model states its mean, 263.8 ps and 180.7 ps after the pin
    * - Liberty model midpoint, ``ring_clk``, SS and FF
      - 110.6 ps and 72.6 ps
-     -
+     - the model states its mean, 118.2 ps and 76.5 ps after the pin
 
 All route-3 figures are of route-3, ECO 2 (``e6491a6``). The pin centres come
 from its LEF. The mean arrivals are sign-off's reference for the budgets, as
@@ -226,7 +229,10 @@ the block session of the Liberty check measured them at ``03f1f61``
 source through the ``BUFx4_ASAP7_75t_R`` that drives the pin in the block's
 timing. Insertion and skew are from the project's clock tree script in
 ``make own-checks`` and include the SRAM clock pins. The model midpoint is
-what a chip timer sees in the Liberty views (next section).
+what a chip timer sees in route-3's Liberty views (next section); the views
+of run final state the mean after the pin instead. The final mean arrivals
+are sign-off's of run final, and its insertion, skew and pin centres come
+from the own scripts and the LEF of that run.
 
 Port timing and the Liberty models
 ----------------------------------
@@ -439,14 +445,15 @@ meaning.
      - final
    * - scan flops
      - 10,691
-     -
+     - 10,691
    * - chain lengths
      - 668 to 669 flops
-     -
+     - 668 to 669 flops
    * - chain with the ``ring_clk`` flops
      - chain 9, 162 ``ring_clk`` flops, the lockup latch, then 506 ``clk``
        flops
-     -
+     - chain 9, 162 ``ring_clk`` flops, the lockup latch, then 506 ``clk``
+       flops, in clock tree order
 
 The route-3 figures come from the chains of route-3, ECO 2 (``e6491a6``),
 which the scan description script of ``93396ab`` traced from that layout and

@@ -313,7 +313,7 @@ foreach clock {clk ring_clk} {
     set other [dict get $block_mean $clock]
     puts [format "%-22s %-6s %6s %10.1f %10.1f %11.1f" "$clock mean arrival" - - $model $other [expr {$model - $other}]]
     if {abs($model - $other) > $tolerance_ps} {
-        lappend failures [format "%s: mean arrival %.1f ps from the model's clock tree paths and %.1f ps in the block" \
+        lappend failures [format "%s: mean arrival %.1f ps in the model and %.1f ps in the block" \
             $clock $model $other]
     }
 }

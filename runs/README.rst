@@ -157,6 +157,58 @@ otherwise.
      - 0
      - 57,315
      - 20,449, 60%
+   * - closure-1
+     - working tree on ``c3ddb3d``: a fixed die of 211.302 x 169.020 um, the
+       earlier synthesis
+     - clock tree; stopped to add the chain order and then at EST-0104
+     - +0.5 (placement)
+     - 0.0
+     - +12.8 / 0.0 (placement)
+     - n/a
+     - n/a
+     - 49,358
+     - not counted
+   * - closure-2
+     - working tree before ``ecaadef`` (one-pass synthesis, frozen die,
+       chains in tree order, SRAM leaf buffers)
+     - global route and repair
+     - +43.3
+     - 0.0
+     - +0.1 / 0.0
+     - 0
+     - n/a
+     - not counted
+     - not counted
+   * - closure-3
+     - ``ecaadef`` (tree stage of 8 threads, global route of 4)
+     - global route and repair
+     - +45.1
+     - 0.0
+     - +5.1 / 0.0
+     - 0
+     - n/a
+     - not counted
+     - not counted
+   * - final
+     - ``aeadd40``, clean clone, from an empty folder
+     - detailed route and finish
+     - +38.7
+     - 0.0
+     - +1.3 / 0.0
+     - 0
+     - 0
+     - 50,984
+     - 19,779, 59%
+   * - final, ECO
+     - ``3d8a482`` in the same folder (ECO script only)
+     - ECO (nothing to repair), whole sign-off run and own scripts
+     - +38.7 (sign-off)
+     - 0.0 (sign-off)
+     - +0.8 / 0.0 (sign-off, FF)
+     - 0
+     - 0
+     - 50,984
+     - 19,779, 59%
 
 Records of the runs that decided something:
 
@@ -169,10 +221,18 @@ Records of the runs that decided something:
   detailed routing that had not finished then.
 - ``2026-12-22-routed.rst``: the routed runs, the ECO, the whole sign-off
   run and the project's own scripts on the routed layout.
+- ``2026-12-22-hold-classes.rst``: route-3's hold delay cells by the class
+  of endpoint they serve, the scan links' clock leaves and the SRAM hold
+  loss from global route to the routed layout.
+- ``2026-12-22-adders.rst``: why the wide adds came out as chains, and the
+  one-pass synthesis that keeps their prefix trees.
+- ``2026-12-22-closure.rst``: the frozen outline, the tree stage that ends
+  with the final tree, the hold delay cells by class, run final with its
+  ECO, sign-off, own scripts and view checks.
 
 ``place.png`` is the placed layout of place-4, and ``route.png`` the routed
-layout of route-3 before the ECO, as the finish stage draws it
+layout of run final, as the finish stage draws it
 (``flow/stream_gds.py``), reduced to 800 pixels wide with ImageMagick's
 ``convert -resize 800x -colors 96``. ``signoff.csv`` holds the figures that
-``signoff run --record`` wrote for route-3 with its ECO; it is generated,
+``signoff run --record`` wrote for run final; it is generated,
 and is written again by ``make signoff SIGNOFF_FLAGS=--record``.

@@ -9,97 +9,109 @@ ten SRAM macros, and a register ring at 100 MHz carries its settings.
 
 <img src="runs/route.png" alt="Routed layout" width="480">
 
-The routed layout (route-3): the eight 256x128 SRAMs along the north edge
+The routed layout of run final: the eight 256x128 SRAMs along the north edge
 with the logic reaching up their pin channels, the two register files of the
 descriptor FIFO in the south-west, and the logic in the south band under the
 power grid's M7 to M9 straps.
 
-`make signoff` on route-3 (`e6491a6`), after its ECO, ends in SIGNOFF PASS. Its 29
-checks passed in both modes at SS, TT and FF, and the project's own scripts
-pass. Five checks had nothing to judge, among them `antenna`, since the kit
-has no antenna rules. The DRC deck ran on 75 of the die's 374 windows, as
-sign-off samples them, and did not judge 188,363 markers in 17 rules that
-stock blocks break too.
+`make signoff` on run final ends in SIGNOFF PASS (28 checks passed in both
+modes at SS, TT and FF; `antenna` had nothing to judge, since the kit has no
+antenna rules). The project's own scripts do not all pass: the `clk` skew at
+SS is 89.5 ps against 80, and one register drives 25 loads against 24. Both
+stand in `signoff/pending`, so the block is not signed off.
 
 ## Targets and results
 
-Figures come from route-3, the flow and RTL of `e6491a6`, built by
-`make signoff` from an empty folder with each stage run again as its inputs
-changed, unless the row says otherwise. Timing is sign-off's, with extracted
-parasitics, in both modes at SS, TT and FF.
+Figures come from run final unless the row says otherwise. Its stages up to
+the finished routed layout ran on a clean clone of `aeadd40` in an empty
+build folder with 8 threads, and its ECO, sign-off and own scripts ran again
+in that folder at `3d8a482`, which changed only the ECO script and its
+settings. Timing is sign-off's, with extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | 941 ps (1.0625 GHz) | WNS +15.4 ps, TNS 0 in `func`; +765.0 ps in `shift` | route-3 (`e6491a6`), sign-off |
-| hold at every corner | no endpoint below 0 | +15.1 ps at SS, +8.0 at TT, +4.2 at FF in `func`; +12.7, +8.0 and +4.2 in `shift` | route-3 (`e6491a6`), sign-off |
-| throughput | cycles x LANES per two-offset PRB at most 384 | 96 x 4 = 384 | route-3 (`e6491a6`), sign-off bench |
+| setup at SS | 941 ps (1.0625 GHz), 28 ps uncertainty, 5% OCV | WNS +38.7 ps, TNS 0 in `func`; +736.6 ps in `shift` | final, sign-off |
+| hold at every corner | no endpoint below 0 | +25.7 ps at SS, +12.0 at TT, +0.8 at FF in `func`; +2.3, +4.2 and +0.8 in `shift` | final, sign-off |
+| throughput | cycles x LANES per two-offset PRB at most 384 | 96 x 4 = 384 | final, sign-off bench |
 | one-offset rate, 16 layers | max(48, 12 + 3L) = 60 cycles | 60.00 | bench `+test=rate`, `5a6c652` |
-| transform latency | at most 15 cycles, the same for every RE | 13 cycles for all 768 REs at 1, 5 and 16 layers, on the routed netlist and the RTL | route-3 (`e6491a6`), `make own-checks` |
-| placed cells | about 50,000 | 53,097 standard cells without taps, 5,569 of them hold delay cells (57,315 with 4,208 taps and 10 macros) | route-3 (`e6491a6`), sign-off |
-| starting utilization | 54% | 54.00% | route-3 (`e6491a6`), floorplan report; `make check-floorplan` passes |
-| outline | 1.25:1 | core 206.388 x 164.970 um (1.2511:1 on the site grid), die 210.708 x 169.290 um, 35,671 um2 | route-3 (`e6491a6`), sign-off |
-| SLVT share | at most 28% | 4.36% | route-3 (`e6491a6`), `make own-checks` |
-| clock insertion and skew | 350 ps, 80 ps | `clk` 269.3 to 322.2 ps, skew 52.9 ps at SS; 182.4 to 218.2 ps, skew 35.8 ps at FF; `ring_clk` skew 9.5 and 8.2 ps | route-3 (`e6491a6`), `make own-checks` |
-| clock slew | 60 ps at TT | at most 47.9 ps | route-3 (`e6491a6`), sign-off |
-| register fanout | at most 24 loads | largest 21 | route-3 (`e6491a6`), `make own-checks` |
-| static IR drop | 3% per rail | 1.50% on VDD, 2.47% on VSS | route-3 (`e6491a6`), sign-off |
-| power | no limit | 125.7 mW at TT on the workload, 88.4 mW of it in the SRAM models (an estimate) | route-3 (`e6491a6`), sign-off |
-| DRC, LVS | no error | DRC: no error in the 75 of 374 windows that the deck sampled. LVS: no open and no short, traced without device extraction, since the kit has no LVS deck | route-3 (`e6491a6`), sign-off |
-| coverage | 90% of lines and branches | 99.3% and 95.1% | route-3 (`e6491a6`), sign-off; also in CI at `167f914` |
-| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | route-3 (`e6491a6`), sign-off; also in CI at `167f914`, and `signoff run --only lock,design,bench,coverage,mutants` at `3fd9b53` |
+| transform latency | at most 15 cycles, the same for every RE | 13 cycles for every RE at 1, 5 and 16 layers, on the routed netlist and the RTL | final, `make own-checks` |
+| placed cells | about 50,000 | 46,802 standard cells without taps, 2,583 of them hold delay cells (50,984 with 4,172 taps and 10 macros) | final, sign-off |
+| starting utilization | 54% | 53.97% | final, floorplan report; `make check-floorplan` passes |
+| outline | 1.25:1, die at most 35,715 um2 | die 209.574 x 167.670 um (1.2499:1), 35,139 um2, fixed in the flow settings | final, sign-off |
+| SLVT share | at most 28% | 3.92% | final, `make own-checks` |
+| clock insertion and skew | 350 ps, 80 ps | `clk` 230.4 to 319.8 ps, skew 89.5 ps at SS (fails, the earliest sink is a register file clock pin); 158.1 to 216.4 ps, skew 58.4 ps at FF; `ring_clk` skew 9.6 and 8.4 ps | final, `make own-checks` |
+| clock slew | 60 ps at TT | at most 41.7 ps | final, sign-off |
+| register fanout | at most 24 loads | 25 at one register (fails); the next largest 21 | final, `make own-checks` |
+| global route overflow, router markers | none | 0, 0 | final |
+| static IR drop | 3% per rail | 1.50% on VDD, 2.47% on VSS (estimate, with the SRAM models' power) | final, sign-off |
+| power | no limit | 123.9 mW at TT on the workload, 88.4 mW of it in the SRAM models (an estimate) | final, sign-off |
+| DRC, LVS | no error | DRC: no error in the windows that the deck sampled (181,446 markers of rules that stock blocks break too were not judged). LVS: no open and no short, traced without device extraction, since the kit has no LVS deck | final, sign-off |
+| coverage | 90% of lines and branches | 99.3% and 95.1% | final, sign-off; also in CI at `93396ab` |
+| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | final, sign-off; also in CI at `93396ab` |
 
 The runs are described in [runs/](runs/README.rst), and
-`runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote for
+run final.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model and its cases,
-the RTL of every unit at LANES 3 to 6, the testbench (twelve runs, all
-pass), coverage and mutants in CI, the constraints for `func` and `shift`,
-and the flow from synthesis through the ECO to GDS, with 16 stitched chains.
-The project's own scripts pass on the routed layout: the scan shift through
-every chain, the four-state reset run, the clock tree at SS and FF, the SLVT
-share, the register fanout and the transform latency. Each of them was seen
-to fail on a bad input (runs/2026-12-22-routed.rst).
-
-The RTL is ready to freeze at LANES 4. Its last changes sized the replica
-groups for the fanout limit, added the skid buffers on the stream inputs and
-built each reset tree inside its synchronizer. No report of route-3 asks for
-another RTL change.
+the RTL of every unit at LANES 3 to 6, frozen at `e6491a6` at LANES 4, the
+testbench and its internal checks, coverage and mutants in CI, the
+constraints for `func` and `shift`, and the flow from synthesis through the
+ECO to GDS with a fixed outline. The tree stage now gives every SRAM clock
+pin its own leaf buffer and cuts the 16 scan chains in clock tree order, so
+the ECO changes no clock net, and the hold delay cells fell from 5,569 to
+2,583 (route-3 against final). The project's scripts for scan shift,
+four-state reset, SLVT share and transform latency pass on run final. The
+hand-off views of run final pass `make check-views` (see below).
 
 Open:
 
-- The hold delay cells bring the block to 53,097 placed cells (route-3,
-  `e6491a6`), 6% over the 50,000 that it was sized for. LANES 3 would remove about 1,000 cells (an
-  estimate from groute-1, in the first-pass record) and still meet the
-  throughput exactly (128 x 3 = 384).
-- The tree stage hangs each register file's clock pins on the nearest
-  register leaf, and the ECO then gives them a leaf buffer of their own.
-  That belongs in the tree stage, so that routing and the ECO's hold repair
-  see the final tree. The ECO's repair estimates the nets that it changes
-  from wire loads (EST-0027), not from the SPEF.
-- The ECO's detailed route took 40 minutes for 440 nets in route-3
-  (`e6491a6`), since its first pass covers the whole die.
-- The cell reports' share line (`flow/cell_report.py`) counts filler cells,
-  so it gives SLVT as 1.9% where the project's script, which leaves them
-  out, gives 4.36% (both on route-3 after the ECO, `e6491a6`).
+- The `clk` skew at SS is 89.5 ps (run final), over 80. In its last pass
+  the tree stage moved one register file's clock buffer a tree net up and
+  did not time it again, and on the extracted layout that `wclk` pin is
+  clocked at 230.4 ps, 39.8 ps before the registers' mean of 270.2 ps. The
+  flow's own clock report leaves the SRAM pins out, so the tree stage did
+  not see it.
+- One register, `antenna_input.half_register.replica[0].stage[0]`, drives
+  25 loads (run final): the one-pass synthesis reads that replica bit in 24
+  gates. Buffers do not count, so the fix is in synthesis or the replica
+  groups.
+- The ECO found nothing to repair in run final. Its earlier version, with a
+  5 ps hold margin, added 20 delay cells, stopped at a pin without access
+  (DRT-1231) and, after routing that pin's net again, ended with 364 router
+  markers. An ECO that adds cells has not routed clean since route-3, and
+  its detailed route still covers the whole die.
+- The ECO's repair estimates the nets it changes from wire loads
+  (EST-0027); with no net changed in run final, that estimate was not
+  compared with global-route parasitics.
 - Antennas were not checked, since the kit has no antenna rules. LVS traced
   the metal to the cells' pins and extracted no device, since the kit has
-  no LVS deck. Sign-off's `crossings` check did not search the shift mode.
+  no LVS deck. DRC samples windows of the die. Sign-off's `crossings` check
+  did not search the shift mode.
 - Five mutants of sign-off's draw survive its bench, which stays at the
-  ports, at LANES 4 (two SRAM chip enables held on, an odd-row read one
-  cycle early, a queue's fill reset value, and bit 15 of `prb_count`, which
-  needs 32,768 PRBs to show). The bench's internal checks and its
-  `prb_count` run, which only the project's own RTL builds run, catch all
-  five (`python3 tests/check_demos.py` at `3fd9b53`), but sign-off's figure
+  ports, at LANES 4. The bench's internal checks and its `prb_count` run,
+  which only the project's own RTL builds run, catch all five
+  (`python3 tests/check_demos.py` at `3fd9b53`), but sign-off's figure
   stays 29 of 30 and 16 of 20. The [testbench notes](tb/README.rst) give the
   details.
 - The SRAM timing and power rest on typical-only models, so those figures
   are estimates.
+- LANES stays at 4. At 46,802 cells the block is under 50,000, and LANES 3
+  would take cells away; no routed run at LANES 3 was made.
+- Release 1.0 waits for the two failing scripts: `signoff run --release`
+  was not run, since nothing may be open for it.
 
-The hand-off views were written by `make views` at `167f914` from route-3's
-layout after the ECO (`e6491a6`), and read back: both Liberty models in OpenSTA, and the abstract LEF
-with its 478 pins in OpenROAD. Nothing else checked them.
+The hand-off views of run final were written by `make views` at `1ad80f0`
+and pass `make check-views` at `26b3515`: the LEF holds the frozen die, 476
+signal pins on their edges and reachable and 24 supply pins at the bump
+sites; the GDS has the same outline and 500 pin shapes of the 478 pins; the
+netlist has the database's 46,812 instances and 10,691 flops, with the 16
+chains of the scan description connected; both Liberty models meet every
+budget and agree with the block's own port timing within 5 ps (1.2 ps at
+most); and four instances timed from the LEF and Liberty views alone meet
+setup and hold at SS and FF. The SDC and SPEF views are not checked.
 
 The block is one level, so there is no flat timing across a hierarchy to
 script.
@@ -120,7 +132,9 @@ Verilog, KLayout and Python 3, with the ASAP7 platform under `$FLOW_HOME`.
 | `make signoff` | the flow to GDS with the ECO stage, the whole `signoff run` and the project's own scripts (`make own-checks`, from `flow/checks.mk`) |
 | `make own-checks` | the project's own scripts on the layout after the ECO: scan shift, four-state reset, clock tree, SLVT share, register fanout and transform latency |
 | `make -f flow/checks.mk fanout-demo` | one of six `-demo` targets: builds a bad input for a script and passes only if the script fails on it |
-| `make views` | writes the GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF and the SDC of `func` and `shift` of the layout after the ECO into `build/amalthea_ulbf/views/` |
+| `make views` | writes the GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF, the SDC of `func` and `shift` and the scan description of the layout after the ECO into `build/amalthea_ulbf/views/` |
+| `make check-views` | holds the views to the block: LEF, GDS, netlist, both Liberty models against the block's port timing, and four instances on the ring from the views alone; `make check-views-demo` shows each part failing on a damaged view |
+| `make hold-cells CHECK_DB=...` | counts the hold delay cells of a database by the class of endpoint they serve |
 
 Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [design review](doc/design_review.rst),
