@@ -305,6 +305,13 @@ TNS is 0 in every mode and corner of both runs.
 route-3's peak memory was recorded only by the router (``DRT-0267``); the
 stage runner records it for every stage since ``eb12def``.
 
+CI
+--
+
+``.ci/run`` on a clean clone with an empty HOME and 4 threads passed 8 of 8
+steps at ``93396ab`` (about 20 minutes) and again at ``ecb6811``, the commit
+that added this record.
+
 What was not checked
 --------------------
 

@@ -9,12 +9,12 @@ ten SRAM macros, and a register ring at 100 MHz carries its settings.
 
 <img src="runs/route.png" alt="Routed layout" width="480">
 
-The routed layout of run final: the eight 256x128 SRAMs along the north edge
+The routed layout of run final (`aeadd40`): the eight 256x128 SRAMs along the north edge
 with the logic reaching up their pin channels, the two register files of the
 descriptor FIFO in the south-west, and the logic in the south band under the
 power grid's M7 to M9 straps.
 
-`make signoff` on run final ends in SIGNOFF PASS (28 checks passed in both
+`make signoff` on run final (`aeadd40`, ECO `3d8a482`) ends in SIGNOFF PASS (28 checks passed in both
 modes at SS, TT and FF; `antenna` had nothing to judge, since the kit has no
 antenna rules). The project's own scripts do not all pass: the `clk` skew at
 SS is 89.5 ps against 80, and one register drives 25 loads against 24. Both
@@ -30,24 +30,24 @@ settings. Timing is sign-off's, with extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | 941 ps (1.0625 GHz), 28 ps uncertainty, 5% OCV | WNS +38.7 ps, TNS 0 in `func`; +736.6 ps in `shift` | final, sign-off |
-| hold at every corner | no endpoint below 0 | +25.7 ps at SS, +12.0 at TT, +0.8 at FF in `func`; +2.3, +4.2 and +0.8 in `shift` | final, sign-off |
-| throughput | cycles x LANES per two-offset PRB at most 384 | 96 x 4 = 384 | final, sign-off bench |
+| setup at SS | 941 ps (1.0625 GHz), 28 ps uncertainty, 5% OCV | WNS +38.7 ps, TNS 0 in `func`; +736.6 ps in `shift` | final (`aeadd40`, ECO `3d8a482`), sign-off |
+| hold at every corner | no endpoint below 0 | +25.7 ps at SS, +12.0 at TT, +0.8 at FF in `func`; +2.3, +4.2 and +0.8 in `shift` | final (`aeadd40`, ECO `3d8a482`), sign-off |
+| throughput | cycles x LANES per two-offset PRB at most 384 | 96 x 4 = 384 | final (`aeadd40`, ECO `3d8a482`), sign-off bench |
 | one-offset rate, 16 layers | max(48, 12 + 3L) = 60 cycles | 60.00 | bench `+test=rate`, `5a6c652` |
-| transform latency | at most 15 cycles, the same for every RE | 13 cycles for every RE at 1, 5 and 16 layers, on the routed netlist and the RTL | final, `make own-checks` |
-| placed cells | about 50,000 | 46,802 standard cells without taps, 2,583 of them hold delay cells (50,984 with 4,172 taps and 10 macros) | final, sign-off |
-| starting utilization | 54% | 53.97% | final, floorplan report; `make check-floorplan` passes |
-| outline | 1.25:1, die at most 35,715 um2 | die 209.574 x 167.670 um (1.2499:1), 35,139 um2, fixed in the flow settings | final, sign-off |
-| SLVT share | at most 28% | 3.92% | final, `make own-checks` |
-| clock insertion and skew | 350 ps, 80 ps | `clk` 230.4 to 319.8 ps, skew 89.5 ps at SS (fails, the earliest sink is a register file clock pin); 158.1 to 216.4 ps, skew 58.4 ps at FF; `ring_clk` skew 9.6 and 8.4 ps | final, `make own-checks` |
-| clock slew | 60 ps at TT | at most 41.7 ps | final, sign-off |
-| register fanout | at most 24 loads | 25 at one register (fails); the next largest 21 | final, `make own-checks` |
-| global route overflow, router markers | none | 0, 0 | final |
-| static IR drop | 3% per rail | 1.50% on VDD, 2.47% on VSS (estimate, with the SRAM models' power) | final, sign-off |
-| power | no limit | 123.9 mW at TT on the workload, 88.4 mW of it in the SRAM models (an estimate) | final, sign-off |
-| DRC, LVS | no error | DRC: no error in the windows that the deck sampled (181,446 markers of rules that stock blocks break too were not judged). LVS: no open and no short, traced without device extraction, since the kit has no LVS deck | final, sign-off |
-| coverage | 90% of lines and branches | 99.3% and 95.1% | final, sign-off; also in CI at `93396ab` |
-| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | final, sign-off; also in CI at `93396ab` |
+| transform latency | at most 15 cycles, the same for every RE | 13 cycles for every RE at 1, 5 and 16 layers, on the routed netlist and the RTL | final (`aeadd40`, ECO `3d8a482`), `make own-checks` |
+| placed cells | about 50,000 | 46,802 standard cells without taps, 2,583 of them hold delay cells (50,984 with 4,172 taps and 10 macros) | final (`aeadd40`, ECO `3d8a482`), sign-off |
+| starting utilization | 54% | 53.97% | final (`aeadd40`), floorplan report; `make check-floorplan` passes |
+| outline | 1.25:1, die at most 35,715 um2 | die 209.574 x 167.670 um (1.2499:1), 35,139 um2, fixed in the flow settings | final (`aeadd40`, ECO `3d8a482`), sign-off |
+| SLVT share | at most 28% | 3.92% | final (`aeadd40`, ECO `3d8a482`), `make own-checks` |
+| clock insertion and skew | 350 ps, 80 ps | `clk` 230.4 to 319.8 ps, skew 89.5 ps at SS (fails, the earliest sink is a register file clock pin); 158.1 to 216.4 ps, skew 58.4 ps at FF; `ring_clk` skew 9.6 and 8.4 ps | final (`aeadd40`, ECO `3d8a482`), `make own-checks` |
+| clock slew | 60 ps at TT | at most 41.7 ps | final (`aeadd40`, ECO `3d8a482`), sign-off |
+| register fanout | at most 24 loads | 25 at one register (fails); the next largest 21 | final (`aeadd40`, ECO `3d8a482`), `make own-checks` |
+| global route overflow, router markers | none | 0, 0 | final (`aeadd40`), global route and detailed route reports |
+| static IR drop | 3% per rail | 1.50% on VDD, 2.47% on VSS (estimate, with the SRAM models' power) | final (`aeadd40`, ECO `3d8a482`), sign-off |
+| power | no limit | 123.9 mW at TT on the workload, 88.4 mW of it in the SRAM models (an estimate) | final (`aeadd40`, ECO `3d8a482`), sign-off |
+| DRC, LVS | no error | DRC: no error in the windows that the deck sampled (181,446 markers of rules that stock blocks break too were not judged). LVS: no open and no short, traced without device extraction, since the kit has no LVS deck | final (`aeadd40`, ECO `3d8a482`), sign-off |
+| coverage | 90% of lines and branches | 99.3% and 95.1% | final (`aeadd40`, ECO `3d8a482`), sign-off; also in CI at `93396ab` and `ecb6811` |
+| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | final (`aeadd40`, ECO `3d8a482`), sign-off; also in CI at `93396ab` and `ecb6811` |
 
 The runs are described in [runs/](runs/README.rst), and
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote for
@@ -62,26 +62,26 @@ constraints for `func` and `shift`, and the flow from synthesis through the
 ECO to GDS with a fixed outline. The tree stage now gives every SRAM clock
 pin its own leaf buffer and cuts the 16 scan chains in clock tree order, so
 the ECO changes no clock net, and the hold delay cells fell from 5,569 to
-2,583 (route-3 against final). The project's scripts for scan shift,
+2,583 (route-3 at `e6491a6` against final at `aeadd40`). The project's scripts for scan shift,
 four-state reset, SLVT share and transform latency pass on run final. The
 hand-off views of run final pass `make check-views` (see below).
 
 Open:
 
-- The `clk` skew at SS is 89.5 ps (run final), over 80. In its last pass
+- The `clk` skew at SS is 89.5 ps (run final, `aeadd40` with ECO `3d8a482`), over 80. In its last pass
   the tree stage moved one register file's clock buffer a tree net up and
   did not time it again, and on the extracted layout that `wclk` pin is
   clocked at 230.4 ps, 39.8 ps before the registers' mean of 270.2 ps. The
   flow's own clock report leaves the SRAM pins out, so the tree stage did
   not see it.
 - One register, `antenna_input.half_register.replica[0].stage[0]`, drives
-  25 loads (run final): the one-pass synthesis reads that replica bit in 24
+  25 loads (run final, `aeadd40` with ECO `3d8a482`): the one-pass synthesis reads that replica bit in 24
   gates. Buffers do not count, so the fix is in synthesis or the replica
   groups.
-- The ECO found nothing to repair in run final. Its earlier version, with a
-  5 ps hold margin, added 20 delay cells, stopped at a pin without access
-  (DRT-1231) and, after routing that pin's net again, ended with 364 router
-  markers. An ECO that adds cells has not routed clean since route-3, and
+- The ECO found nothing to repair in run final (`3d8a482`). Its first
+  version (`aeadd40`), with a 5 ps hold margin, added 20 delay cells and
+  stopped at a pin without access (DRT-1231); the second (`0b41e2d`) routed
+  that pin's net again and ended with 364 router markers. An ECO that adds cells has not routed clean since route-3, and
   its detailed route still covers the whole die.
 - The ECO's repair estimates the nets it changes from wire loads
   (EST-0027); with no net changed in run final, that estimate was not
@@ -98,7 +98,7 @@ Open:
   details.
 - The SRAM timing and power rest on typical-only models, so those figures
   are estimates.
-- LANES stays at 4. At 46,802 cells the block is under 50,000, and LANES 3
+- LANES stays at 4. At 46,802 cells (run final, `aeadd40`) the block is under 50,000, and LANES 3
   would take cells away; no routed run at LANES 3 was made.
 - Release 1.0 waits for the two failing scripts: `signoff run --release`
   was not run, since nothing may be open for it.
