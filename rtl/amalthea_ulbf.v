@@ -53,6 +53,7 @@ module amalthea_ulbf #(
     // Antenna input
     wire         write_valid;
     wire         write_half;
+    wire         close_half;
     wire         write_odd;
     wire [7:0]   write_address;
     wire [127:0] write_data;
@@ -89,6 +90,7 @@ module amalthea_ulbf #(
         .half_start     (half_start),
         .half_close     (half_close),
         .half_close_count (half_close_count),
+        .close_half     (close_half),
         .record_valid   (record_valid),
         .record_half    (record_half),
         .record_slot    (record_slot),
@@ -197,7 +199,7 @@ module amalthea_ulbf #(
         .descriptor_pop       (descriptor_pop),
         .half_closed          (half_closed),
         .close_valid          (half_close),
-        .close_half           (write_half),
+        .close_half           (close_half),
         .close_count          (half_close_count),
         .release_valid        (release_valid),
         .release_half         (release_half),

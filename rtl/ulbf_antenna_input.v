@@ -26,6 +26,7 @@ module ulbf_antenna_input (
     output reg          half_start,
     output reg          half_close,
     output reg  [3:0]   half_close_count,
+    output wire         close_half,
 
     output wire         record_valid,
     output wire         record_half,
@@ -175,17 +176,20 @@ module ulbf_antenna_input (
     always @(posedge clk)
         half_close_count <= idle_close ? {1'b0, slot} : {1'b0, slot} + 4'd1;
 
-    // The window and the record queue each take their own register of the
-    // current half. Synthesis would merge two plain registers of it into one.
-    wire [1:0] half_copies;
+    // The window, the sequencer and the record queue each take their own
+    // register of the current half. Synthesis would merge plain registers of
+    // it into one, and the window and sequencer together read one copy in 24
+    // gates.
+    wire [2:0] half_copies;
 
-    ulbf_replica #(.WIDTH(1), .COPIES(2)) half_register (
+    ulbf_replica #(.WIDTH(1), .COPIES(3)) half_register (
         .clk    (clk),
         .value  (current_half),
         .copies (half_copies)
     );
 
     assign write_half = half_copies[0];
+    assign close_half = half_copies[2];
 
     always @(posedge clk) begin
         write_odd <= beat[0];
