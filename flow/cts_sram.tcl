@@ -171,32 +171,68 @@ global_connect
 
 # The wire from the feeding net to the buffer makes a pin later than its
 # estimate, by about 10 ps on the first runs. A pin still late by more than
-# half a buffer stage moves one net up, and the tree is timed again.
-for {set pass 0} {$pass < 2} {incr pass} {
-    estimate_parasitics -placement
+# half a buffer stage moves one net up. The move is timed at once and kept
+# only where it brings the pin nearer the target and keeps half the skew
+# guard, because one net up can be two tree levels (60 ps in run final).
+set parasitics_stale 1
+proc sram_pin_arrival {pin} {
+    if {$::parasitics_stale} {
+        estimate_parasitics -placement
+        set ::parasitics_stale 0
+    }
+    return [late_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+}
+set earliest_allowed [expr {$register_latest - $max_skew_ps + $sram_clock_skew_guard_ps / 2.0}]
+for {set pass 0} {$pass < 3} {incr pass} {
     set moved 0
     foreach feed $feeds {
         set pin [lindex $feed 0]
         set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-        set arrival [late_arrival [get_pins $name]]
+        set arrival [sram_pin_arrival $pin]
         puts [format "%s at %.1f ps at SS, target %.1f ps" $name $arrival $sram_target]
         set buffer [[[$pin getNet] getFirstOutput] getInst]
         set input [$buffer findITerm A]
-        set driver [[$input getNet] getFirstOutput]
+        set lower [$input getNet]
+        set driver [$lower getFirstOutput]
         if {$arrival - $sram_target < 8.0 || $driver eq "NULL" || ![is_buffer $driver]} continue
         set upper [[[$driver getInst] findITerm A] getNet]
         if {[$upper getName] eq [[tree_root $upper] getName]} continue
         $input disconnect
         $input connect $upper
-        puts "[$buffer getName] moves up to [$upper getName]"
+        set parasitics_stale 1
+        set moved_arrival [sram_pin_arrival $pin]
+        if {$moved_arrival < $earliest_allowed || abs($moved_arrival - $sram_target) >= abs($arrival - $sram_target)} {
+            $input disconnect
+            $input connect $lower
+            set parasitics_stale 1
+            puts [format "%s stays on %s: on %s it would be at %.1f ps" \
+                [$buffer getName] [$lower getName] [$upper getName] $moved_arrival]
+            continue
+        }
+        puts [format "%s moves up to %s, now at %.1f ps" [$buffer getName] [$upper getName] $moved_arrival]
         incr moved
     }
     if {!$moved} break
 }
-# A pin moved in the last pass leaves its nets' parasitics stale, which the
-# repair below refuses (EST-0104).
-estimate_parasitics -placement
 
+# Every SRAM pin and register timed on the final tree
+estimate_parasitics -placement
+set register_arrivals [lmap pin [all_registers -clock clk -clock_pins] {late_arrival $pin}]
+set sink_arrivals $register_arrivals
+foreach feed $feeds {
+    set pin [lindex $feed 0]
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set arrival [late_arrival [get_pins $name]]
+    puts [format "%-40s %6.1f ps at SS on %s" $name $arrival [[[[[[$pin getNet] getFirstOutput] getInst] findITerm A] getNet] getName]]
+    lappend sink_arrivals $arrival
+}
+set sink_earliest [tcl::mathfunc::min {*}$sink_arrivals]
+set sink_latest [tcl::mathfunc::max {*}$sink_arrivals]
+puts [format "clk registers and SRAM pins at SS: %.1f to %.1f ps, skew %.1f ps" \
+    $sink_earliest $sink_latest [expr {$sink_latest - $sink_earliest}]]
+if {$sink_latest - $sink_earliest > $max_skew_ps} {
+    error "clk skew over registers and SRAM pins is over $max_skew_ps ps after the SRAM leaf buffers"
+}
 
 repair_clock_nets
 detailed_placement

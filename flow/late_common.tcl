@@ -56,7 +56,20 @@ proc report_corner_timing {file title} {
 # Insertion and skew over register and SRAM clock pins, by clock and corner
 proc report_clock_arrivals {} {
     set failures 0
-    dict for {clock pins} [::clock_arrival::latencies] {
+    set latencies [::clock_arrival::latencies]
+
+    # The SRAM clock pins are no register clock pins to the timer.
+    foreach macro [macro_instances] {
+        foreach pin_name $::sram_clock_pins {
+            set pin [get_pins -quiet [$macro getName]/$pin_name]
+            if {![llength $pin]} continue
+            dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+                dict set latencies $clock $pin $corners
+            }
+        }
+    }
+
+    dict for {clock pins} $latencies {
         set times {}
         dict for {pin corners} $pins {
             dict for {corner seconds} $corners {
