@@ -29,7 +29,7 @@ settings = awk '/^\# ($(SECTIONS))$$/ { keep = ($$0 ~ /^\# (Design and kit|$(1))
 
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
-	@{ sha256sum $(1); $(call settings,$(2)) | sha256sum; echo "threads $(THREADS)"; echo "files $(DESIGN_FILES)"; } > $@.new
+	@{ sha256sum $(1); $(call settings,$(2)) | sha256sum; echo "threads $(THREADS)"; echo "files $(DESIGN_FILES)"; $(if $(LANES),echo "lanes $(LANES)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

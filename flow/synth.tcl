@@ -16,7 +16,12 @@ read_liberty -lib [lindex [slow_libraries RVT] end]
 foreach file $::env(DESIGN_FILES) {
     read_verilog -defer $file
 }
-hierarchy -check -top $design
+# LANES on make's command line builds another lane count of the same RTL.
+if {[info exists ::env(LANES)]} {
+    hierarchy -check -top $design -chparam LANES $::env(LANES)
+} else {
+    hierarchy -check -top $design
+}
 
 # Generic synthesis, flat
 synth -top $design -flatten -noabc -run :fine
