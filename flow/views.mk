@@ -7,9 +7,9 @@ VIEWS_BLOCK := $(VIEWS_CHECK_DIR)/block.txt
 VIEWS_DEMO_DIR := $(VIEWS_CHECK_DIR)/demo
 VIEWS_TIMING_MK ?= flow/views_timing.mk
 VIEWS_BASE := $(CHECK_VIEWS_DIR)/amalthea_ulbf
-VIEWS_PARTS := check-views-lef check-views-gds check-views-netlist check-views-liberty check-views-chip
+VIEWS_PARTS := check-views-lef check-views-gds check-views-netlist check-views-liberty check-views-sdc check-views-chip
 VIEWS_DEMOS := check-views-scan-demo check-views-lef-demo check-views-gds-demo check-views-netlist-demo \
-    check-views-hook-demo
+    check-views-hook-demo check-views-liberty-demo check-views-sdc-demo check-views-chip-demo
 
 .PHONY: check-views check-views-demo $(VIEWS_PARTS) $(VIEWS_DEMOS)
 
@@ -62,7 +62,7 @@ check-views-netlist: $(VIEWS_BLOCK)
 ifneq ($(wildcard $(VIEWS_TIMING_MK)),)
 include $(VIEWS_TIMING_MK)
 else
-check-views-liberty check-views-chip:
+check-views-liberty check-views-sdc check-views-chip:
 	@echo "$@: $(VIEWS_TIMING_MK) is missing, so the timing views cannot be checked"; exit 2
 endif
 

@@ -21,7 +21,7 @@ VIEWS_OPENROAD := openroad -no_init -no_splash -exit
 VIEWS_STA := sta -no_init -no_splash -exit
 VIEWS_CORNERS := ss ff
 
-.PHONY: check-views-liberty check-views-chip check-views-liberty-demo check-views-chip-demo
+.PHONY: check-views-liberty check-views-chip check-views-sdc check-views-liberty-demo check-views-chip-demo check-views-sdc-demo
 
 define views_require
 	@test -f $(1) || { echo "$(1) does not exist"; exit 2; }
@@ -42,6 +42,23 @@ check-views-liberty: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECKS)/block_$(c
 	for corner in $(VIEWS_CORNERS); do \
 	    VIEWS_SESSION=model VIEWS_CORNER=$$corner VIEWS_WORK=$(VIEWS_CHECKS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_BLOCK_DB) \
 	        $(VIEWS_STA) flow/check_views_liberty.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Block timing of each mode for the SDC view check, one session a mode
+$(VIEWS_CHECKS)/sdc_block_%.txt: $(VIEWS_BLOCK_DB) $(VIEWS_BLOCK_SPEF) flow/check_views_sdc.tcl constraints/%.sdc
+	@mkdir -p $(VIEWS_CHECKS)
+	VIEWS_SESSION=block VIEWS_MODE=$* VIEWS_WORK=$(VIEWS_CHECKS) VIEWS_DB=$(VIEWS_BLOCK_DB) VIEWS_SPEF=$(VIEWS_BLOCK_SPEF) \
+	    $(VIEWS_OPENROAD) flow/check_views_sdc.tcl > $(VIEWS_CHECKS)/sdc_block_$*.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_CHECKS)/sdc_block_$*.log; exit 2; }
+
+# Netlist, SDC and SPEF views against the block, both modes even after a
+# failure
+check-views-sdc: $(foreach mode,func shift,$(VIEWS_CHECKS)/sdc_block_$(mode).txt)
+	@status=0; \
+	for mode in func shift; do \
+	    VIEWS_SESSION=view VIEWS_MODE=$$mode VIEWS_WORK=$(VIEWS_CHECKS) VIEWS_DIR=$(VIEWS_DIR) \
+	        $(VIEWS_STA) flow/check_views_sdc.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -77,6 +94,15 @@ check-views-liberty-demo: $(VIEWS_CHECKS)/block_ss.txt
 	@! cmp -s $(VIEWS_DIR)/amalthea_ulbf_ss.lib $(VIEWS_DEMO)/stretched_ss.lib || { echo "check-views-liberty-demo: the edit found nothing"; exit 2; }
 	$(call views_expect_failure,VIEWS_SESSION=model VIEWS_CORNER=ss VIEWS_WORK=$(VIEWS_CHECKS) VIEWS_LIB=$(VIEWS_DEMO)/stretched_ss.lib \
 	    VIEWS_DB=$(VIEWS_BLOCK_DB) $(VIEWS_STA) flow/check_views_liberty.tcl,check-views-liberty-demo,^FAIL antenna_tvalid: setup slack)
+
+# The clock period of the functional SDC view is 1200 ps in place of 941.
+check-views-sdc-demo: $(VIEWS_CHECKS)/sdc_block_func.txt
+	$(call views_require,$(VIEWS_DIR)/amalthea_ulbf_func.sdc)
+	@mkdir -p $(VIEWS_DEMO)
+	sed -e '/create_clock -name clk /s/-period [0-9.]*/-period 1200.000/' $(VIEWS_DIR)/amalthea_ulbf_func.sdc > $(VIEWS_DEMO)/slow_clock_func.sdc
+	@! cmp -s $(VIEWS_DIR)/amalthea_ulbf_func.sdc $(VIEWS_DEMO)/slow_clock_func.sdc || { echo "check-views-sdc-demo: the edit found nothing"; exit 2; }
+	$(call views_expect_failure,VIEWS_SESSION=view VIEWS_MODE=func VIEWS_WORK=$(VIEWS_CHECKS) VIEWS_DIR=$(VIEWS_DIR) \
+	    VIEWS_SDC=$(VIEWS_DEMO)/slow_clock_func.sdc $(VIEWS_STA) flow/check_views_sdc.tcl,check-views-sdc-demo,^FAIL func ss max: worst slack)
 
 # A 300 um channel makes each ring hop too long for one repeater, and
 # ring_clk reaching ulbf2 250 ps late breaks hold on the hop into it.
