@@ -1,5 +1,6 @@
 # SDC, SPEF and netlist views against the block's own timing, one mode per session
 source flow/settings.tcl
+source flow/late_common.tcl
 
 foreach name {VIEWS_SESSION VIEWS_MODE VIEWS_WORK} {
     if {![info exists ::env($name)]} {
@@ -51,22 +52,6 @@ proc timing_figures {} {
     return $rows
 }
 
-proc read_libraries_by_corner {} {
-    define_corners {*}$::corners
-    foreach flavour {LVT RVT SLVT} {
-        foreach library [slow_libraries $flavour] {
-            read_liberty -corner ss $library
-        }
-        foreach library [fast_libraries $flavour] {
-            read_liberty -corner ff $library
-        }
-    }
-    foreach corner $::corners {
-        foreach library $::macro_libs {
-            read_liberty -corner $corner $library
-        }
-    }
-}
 
 if {$session eq "block"} {
     # Block session
@@ -77,7 +62,7 @@ if {$session eq "block"} {
     set spef [require_file VIEWS_SPEF]
     set_thread_count 2
     source $platform_dir/liberty_suppressions.tcl
-    read_libraries_by_corner
+    read_corner_libraries
     if {[catch {read_db $database} message]} {
         puts "check_views_sdc: cannot read $database: $message"
         exit 2
@@ -113,7 +98,7 @@ foreach file [list $netlist $constraints $spef $block_figures] {
         exit 2
     }
 }
-read_libraries_by_corner
+read_corner_libraries
 read_verilog $netlist
 link_design $design
 
