@@ -56,14 +56,20 @@ foreach term [$block getBTerms] {
 
 global_connect
 
+# repair_design has no parasitics source here and warns EST-0027, so a net
+# that it changed would be timed from wire loads. It changed none in run
+# final-2. repair_timing selects the routed source itself, and the
+# incremental router routes each net that it changes again and estimates
+# it from that route. Global-route estimates for the whole session fail on
+# the routed database, whose guides miss about a thousand pins (EST-0026,
+# then RSZ-0074 in repair_design).
 repair_design
 set hold_margin_ps $eco_hold_margin_ps
 repair_setup_and_hold
 
-# The repair times the nets it changes from wire loads (EST-0027), and the
-# rest from the SPEF. This report, set against the extracted one of the
-# finish stage, shows what that estimate missed.
-report_corner_timing $report_dir/eco_repaired.txt "ECO repaired, routed parasitics and wire loads on changed nets"
+# This report, set against the extracted one of the finish stage, shows
+# what the global-route estimate of the changed nets missed.
+report_corner_timing $report_dir/eco_repaired.txt "ECO repaired, routed parasitics and global-route estimates on changed nets"
 
 # Only new and resized cells move in legalization. The untouched ones are
 # locked around it and set back to placed after.
