@@ -9,15 +9,11 @@ routes to its pins from the channels around it. The ports and their timing
 budgets are listed in the interface document, and the function in the block
 specification.
 
-Figures that come from a layout are given for run final, the layout of the
-frozen die given below (RTL of ``e6491a6``, flow of ``aeadd40`` with the ECO
-of ``3d8a482``), whose views ``make views`` wrote at ``1ad80f0``, and beside
-them for route-3 after its second ECO (``e6491a6``), which had the earlier
-die of 210.708 x 169.290 um. The final figures are sign-off's and the
-project's scripts' of that run (runs, record "Closure at the frozen
-outline"). Run final passes sign-off, but its ``clk`` skew at SS and one
-register's fanout fail the project's scripts, so the block is not signed
-off.
+Figures that come from a layout are given for run final-2, the signed-off
+layout of release 1.0 (flow of ``85624a7`` with the ECO of ``9e32fbc``),
+whose views ``make views`` wrote at ``9e32fbc``. They are sign-off's and the
+project's scripts' of that run (runs, record "Run final-2"). Run final-2
+passes sign-off and every one of the project's scripts.
 
 Placement
 ---------
@@ -142,23 +138,17 @@ testbench, which sends sustained two-offset 16-layer PRBs.
    :header-rows: 1
 
    * - figure
-     - route-3
-     - final
+     - final-2
    * - power at TT on the workload
-     - 125.7 mW (estimate)
-     - 123.9 mW (estimate)
+     - 123.8 mW (estimate)
    * - of which in the SRAM models
-     - 88.4 mW (estimate)
      - 88.4 mW (estimate)
    * - static IR drop on ``VDD``
      - 1.50% (estimate)
-     - 1.50% (estimate)
    * - static IR drop on ``VSS``
      - 2.47% (estimate)
-     - 2.47% (estimate)
 
-The route-3 figures are from the sign-off run of route-3, ECO 2
-(``e6491a6``). The kit's ``fakeram_256x128`` and ``fakeregfile_64x64`` are
+The kit's ``fakeram_256x128`` and ``fakeregfile_64x64`` are
 abstract models with one typical view for every corner and no layout. The
 SRAM power is taken from them, so it is an estimate, and so are the total and
 the IR drop, which include it.
@@ -186,53 +176,37 @@ chip balances its tree against the mean arrival in the table below.
    :header-rows: 1
 
    * - figure
-     - route-3
-     - final
+     - final-2
    * - ``clk`` pin centre (x, y)
-     - (5.148, 0.042) um
      - (5.148, 0.042) um
    * - ``ring_clk`` pin centre (x, y)
      - (109.260, 0.042) um
-     - (109.260, 0.042) um
    * - ``clk`` mean register arrival, SS
-     - 280.3 ps
-     - 270.2 ps
+     - 269.0 ps
    * - ``clk`` mean register arrival, FF
-     - 190.5 ps
-     - 184.0 ps
+     - 183.5 ps
    * - ``ring_clk`` mean register arrival, SS
-     - 129.9 ps
-     - 134.7 ps
+     - 135.7 ps
    * - ``ring_clk`` mean register arrival, FF
-     - 81.6 ps
-     - 84.4 ps
+     - 84.1 ps
    * - ``clk`` insertion and skew, SS
-     - 269.3 to 322.2 ps, 52.9 ps
-     - 230.4 to 319.8 ps, 89.5 ps (over the 80 ps limit)
+     - 252.2 to 312.4 ps, 60.2 ps
    * - ``clk`` insertion and skew, FF
-     - 182.4 to 218.2 ps, 35.8 ps
-     - 158.1 to 216.4 ps, 58.4 ps
+     - 167.8 to 221.3 ps, 53.5 ps
    * - ``ring_clk`` skew, SS and FF
-     - 9.5 ps and 8.2 ps
-     - 9.6 ps and 8.4 ps
-   * - Liberty model midpoint, ``clk``, SS and FF
-     - 269.3 ps and 185.0 ps
-     - the model states its mean, 263.8 ps and 180.7 ps after the pin
-   * - Liberty model midpoint, ``ring_clk``, SS and FF
-     - 110.6 ps and 72.6 ps
-     - the model states its mean, 118.2 ps and 76.5 ps after the pin
+     - 6.7 ps and 8.1 ps
+   * - ``mean_clock_arrival`` of ``clk`` in the Liberty models, SS and FF
+     - 262.6 ps and 180.2 ps after the pin
+   * - ``mean_clock_arrival`` of ``ring_clk`` in the Liberty models, SS and
+       FF
+     - 117.4 ps and 75.4 ps after the pin
 
-All route-3 figures are of route-3, ECO 2 (``e6491a6``). The pin centres come
-from its LEF. The mean arrivals are sign-off's reference for the budgets, as
-the block session of the Liberty check measured them at ``03f1f61``
-(Hand-off timing checks, section Route-3's views). They count from the clock
+The pin centres come from the LEF view. The mean arrivals are sign-off's
+reference for the budgets (its ``clocks`` check). They count from the clock
 source through the ``BUFx4_ASAP7_75t_R`` that drives the pin in the block's
-timing. Insertion and skew are from the project's clock tree script in
-``make own-checks`` and include the SRAM clock pins. The model midpoint is
-what a chip timer sees in route-3's Liberty views (next section); the views
-of run final state the mean after the pin instead. The final mean arrivals
-are sign-off's of run final, and its insertion, skew and pin centres come
-from the own scripts and the LEF of that run.
+timing, which is why they lie above the figures that the Liberty models
+state after the pin. Insertion and skew are from the project's clock tree
+script in ``make own-checks`` and include the SRAM clock pins.
 
 Port timing and the Liberty models
 ----------------------------------
@@ -260,18 +234,17 @@ Each model was written in a session of its own corner, so the FF model has
 the fast clock-to-output. There is no TT model and no model of ``shift``. A
 chip timer should read the models as follows:
 
-* The models do not carry the mean arrival. It is the midpoint of the
-  earliest and latest clock tree paths after the model's clock pin, which is
-  the model midpoint in the clock table.
-* The arcs are nominal, taken without the 5% derates (10% on the SRAM
-  models) that the block was signed off with. The chip applies its own
-  derates to them. A setup or hold arc then still shows more slack than the
-  block has, because it joins a late path and an early one. The chip keeps
-  the largest difference that the Liberty check finds as margin, until the
-  views carry it (Hand-off timing checks, section Route-3's views).
-* The pins carry no ``max_transition`` or ``max_capacitance``. The kit's
-  320 ps slew limit applies at every pin.
-* ``VDD`` and ``VSS`` appear as signal inputs and are left unconnected.
+* Each clock pin states the mean register arrival after the pin
+  (``mean_clock_arrival``) and the late and early arrival of the register
+  that sign-off counts the port budgets from. The chip balances its tree
+  against the mean and counts the budgets from the reference.
+* The setup and hold arcs hold the block's 5% derate (10% on the SRAM
+  models) already, so the chip derates only the delays of its own cells and
+  wires. Clock-to-output and clock tree arcs are nominal, for the chip to
+  derate as it derates its own cells.
+* Every signal pin has the kit's 320 ps transition limit, and every output
+  a capacitance limit from its output buffer. ``VDD`` and ``VSS`` are power
+  and ground pins.
 * The SRAM arcs are typical in both models, so any path through an SRAM is
   an estimate.
 
@@ -345,9 +318,10 @@ Four instances on the ring
 views alone, chains them on the ring and times them at SS and FF (Hand-off
 timing checks, section Four instances on the register ring). It places them
 R0 in a row, west to east in ring order, with a 20 um channel between
-neighbours and one ``BUFx4_ASAP7_75t_R`` halfway along each hop. On route-3's
-views it met setup and hold everywhere. It assumes that the chip does the
-following:
+neighbours and one ``BUFx4_ASAP7_75t_R`` halfway along each hop. On the
+views of run final-2 it met setup and hold everywhere, and the hop between
+two instances had 350.5 ps of hold slack at SS and 188.8 ps at FF. It
+assumes that the chip does the following:
 
 * clocks the neighbours of every port at the block's mean arrival after its
   clock pin, as in the Clocks section,
@@ -362,9 +336,11 @@ following:
 
 The hold slack of a hop, the slews and the hop lengths that were run are
 given in that document (section What the chip must provide). On the frozen
-die the bump grid puts neighbours in a row 250 um apart, which makes each hop
-about 20 um longer than in the check, still between the two hop lengths that
-were run. The check has not been run at that pitch.
+die the bump grid puts neighbours in a row 250 um apart, a channel of
+40.426 um. The check run at that channel (``CHIP_SPACING=40.426``) on the
+same views met setup and hold at SS and FF, with 263.0 um hops, 366.0 ps and
+199.9 ps of hold slack on each hop, and at most 191.5 ps of slew at a
+repeater or ``ring_in`` pin.
 
 Resets
 ------
@@ -441,24 +417,17 @@ meaning.
    :header-rows: 1
 
    * - figure
-     - route-3
-     - final
+     - final-2
    * - scan flops
-     - 10,691
-     - 10,691
+     - 10,692
    * - chain lengths
-     - 668 to 669 flops
      - 668 to 669 flops
    * - chain with the ``ring_clk`` flops
      - chain 9, 162 ``ring_clk`` flops, the lockup latch, then 506 ``clk``
-       flops
-     - chain 9, 162 ``ring_clk`` flops, the lockup latch, then 506 ``clk``
        flops, in clock tree order
 
-The route-3 figures come from the chains of route-3, ECO 2 (``e6491a6``),
-which the scan description script of ``93396ab`` traced from that layout and
-found equal to the chain order of its placement. ``make views`` at
-``167f914`` did not yet write a scan description.
+The figures come from the scan description that ``make views`` traced from
+the layout of run final-2.
 
 Scan description
 ~~~~~~~~~~~~~~~~
@@ -493,7 +462,7 @@ with ``#`` are comments.
    * - ``end``
      - ends the chain
 
-Chain 9 of route-3 reads:
+Chain 9 of run final-2 reads:
 
 .. code-block:: text
 
@@ -502,14 +471,14 @@ Chain 9 of route-3 reads:
    scan_out scan_out[9]
    length 668
    segment ring_clk 162
-   flop ring_node.prb_count[14]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L
+   flop ring_node.symbol_drop_count[13]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L
    ...
-   flop ring_node.idle_seen$_SDFF_PP0_ SDFHx1_ASAP7_75t_L
+   flop settings_sync.request_synchronizer.second_stage$_DFF_P_ SDFHx1_ASAP7_75t_L
    lockup scan_lockup DLLx1_ASAP7_75t_R ring_clk
    segment clk 506
-   flop output_reorder.queue_2.entry[1].data[27]$_DFF_P_ SDFHx1_ASAP7_75t_L
+   flop output_reorder.lane_3.ram_write_data[41]$_DFF_P_ SDFHx1_ASAP7_75t_L
    ...
-   flop output_reorder.queue_2.entry[3].data[27]$_DFF_P_ SDFHx1_ASAP7_75t_L
+   flop output_reorder.queue_0.entry[0].data[1]$_DFF_P_ SDFHx1_ASAP7_75t_L
    end
 
 Hand-off views
@@ -546,10 +515,11 @@ Hand-off views
        that the clock tree stage wrote
    * - SDC
      - constraints for ``func`` and for ``shift``
-     - not checked by ``make check-views``
+     - the block's own timing of each mode, timed again in OpenSTA alone
+       from the netlist, SDC and SPEF views (``check-views-sdc``)
    * - SPEF
      - parasitics of the routed block
-     - not checked by ``make check-views``
+     - the same run: every driver with a load has its wires in it
    * - specification and interface
      - function, ports, registers, budgets and reset behaviour
      - the RTL, through the testbench runs and the internal checks
@@ -561,12 +531,12 @@ Hand-off views
 
 ``make views`` writes the views and stops if the traced chains differ from
 the chain order that the clock tree stage wrote (``scan_chains.tsv``). ``make check-views`` then runs the checks of the
-last column for the GDS, LEF, Liberty and netlist views, each one even after
+last column for the GDS, LEF, Liberty, netlist, SDC and SPEF views, each one even after
 another has failed, and fails if any of them fails. ``make check-views-demo`` shows each check failing
 on a damaged copy of its view.
 
-The views of run final and the result of ``make check-views`` on them are
-given in the run record "Closure at the frozen outline", section Views.
+The views of run final-2 and the result of ``make check-views`` on them are
+given in the run record "Run final-2", section Views.
 
 Each Liberty model times the block at its corner as sign-off does, with the
 5% derate of the block's constraints. The setup and hold arcs hold that

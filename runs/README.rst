@@ -210,6 +210,38 @@ otherwise.
      - 50,984
      - 19,779, 59%
 
+   * - final-2
+     - ``85624a7``, clean clone, from an empty folder
+     - detailed route and finish
+     - +53.5
+     - 0.0
+     - +2.2 / 0.0
+     - 0
+     - 0
+     - 50,644
+     - 19,746, 59%
+   * - final-2, ECO
+     - ``9e32fbc`` in the same folder (ECO script comments only)
+     - ECO (nothing to repair), whole sign-off run and own scripts
+     - +53.5 (sign-off)
+     - 0.0 (sign-off)
+     - +2.2 / 0.0 (sign-off, FF)
+     - 0
+     - 0
+     - 50,644
+     - 19,746, 59%
+   * - lanes3
+     - ``85624a7`` with ``LANES=3``, clean clone, 4 threads
+     - global route and repair (its detailed route had not finished when
+       this table was written)
+     - +60.8
+     - 0.0
+     - +4.8 / 0.0
+     - 0
+     - n/a
+     - not counted
+     - not counted
+
 Records of the runs that decided something:
 
 - ``2026-12-22-rtl-bring-up.rst``: first simulations of the whole block, the
@@ -229,10 +261,13 @@ Records of the runs that decided something:
 - ``2026-12-22-closure.rst``: the frozen outline, the tree stage that ends
   with the final tree, the hold delay cells by class, run final with its
   ECO, sign-off, own scripts and view checks.
+- ``2026-12-23-final-2.rst``: the fanout and clock skew fixes, run final-2
+  with its sign-off and own scripts, the hold delay cells by class, the
+  ECO's parasitics, the LANES 3 run and the view checks.
 
 ``place.png`` is the placed layout of place-4, and ``route.png`` the routed
-layout of run final, as the finish stage draws it
+layout of run final-2, as the finish stage draws it
 (``flow/stream_gds.py``), reduced to 800 pixels wide with ImageMagick's
 ``convert -resize 800x -colors 96``. ``signoff.csv`` holds the figures that
-``signoff run --record`` wrote for run final; it is generated,
+``signoff run --record`` wrote for run final-2; it is generated,
 and is written again by ``make signoff SIGNOFF_FLAGS=--record``.

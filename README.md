@@ -9,112 +9,135 @@ ten SRAM macros, and a register ring at 100 MHz carries its settings.
 
 <img src="runs/route.png" alt="Routed layout" width="480">
 
-The routed layout of run final (`aeadd40`): the eight 256x128 SRAMs along the north edge
-with the logic reaching up their pin channels, the two register files of the
-descriptor FIFO in the south-west, and the logic in the south band under the
-power grid's M7 to M9 straps.
+The routed layout of run final-2: the eight 256x128 SRAMs along the north
+edge with the logic reaching up their pin channels, the two register files
+of the descriptor FIFO in the south-west, and the logic in the south band
+under the power grid's M7 to M9 straps.
 
-`make signoff` on run final (`aeadd40`, ECO `3d8a482`) ends in SIGNOFF PASS (28 checks passed in both
+`make signoff` on run final-2 ends in SIGNOFF PASS (28 checks passed in both
 modes at SS, TT and FF; `antenna` had nothing to judge, since the kit has no
-antenna rules). The project's own scripts do not all pass: the `clk` skew at
-SS is 89.5 ps against 80, and one register drives 25 loads against 24. Both
-stand in `signoff/pending`, so the block is not signed off.
+antenna rules), and the project's own scripts pass: scan shift through all
+16 chains, four-state reset, clock tree, SLVT share, register fanout and
+transform latency, with the floorplan check on its placed database. The
+block is signed off, and release 1.0 rests on this run (section Release).
 
 ## Targets and results
 
-Figures come from run final unless the row says otherwise. Its stages up to
-the finished routed layout ran on a clean clone of `aeadd40` in an empty
-build folder with 8 threads, and its ECO, sign-off and own scripts ran again
-in that folder at `3d8a482`, which changed only the ECO script and its
-settings. Timing is sign-off's, with extracted parasitics.
+Figures come from run final-2. Its stages up to the finished routed layout
+ran on a clean clone of `85624a7` in an empty build folder with 8 threads,
+and its ECO, sign-off and own scripts ran again in that folder at `9e32fbc`,
+which changed only comments in the ECO script. Timing is sign-off's, with
+extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | 941 ps (1.0625 GHz), 28 ps uncertainty, 5% OCV | WNS +38.7 ps, TNS 0 in `func`; +736.6 ps in `shift` | final (`aeadd40`, ECO `3d8a482`), sign-off |
-| hold at every corner | no endpoint below 0 | +25.7 ps at SS, +12.0 at TT, +0.8 at FF in `func`; +2.3, +4.2 and +0.8 in `shift` | final (`aeadd40`, ECO `3d8a482`), sign-off |
-| throughput | cycles x LANES per two-offset PRB at most 384 | 96 x 4 = 384 | final (`aeadd40`, ECO `3d8a482`), sign-off bench |
+| setup at SS | 941 ps (1.0625 GHz), 28 ps uncertainty, 5% OCV | WNS +53.5 ps, TNS 0 in `func`; +774.2 ps in `shift` | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
+| hold at every corner | no endpoint below 0 | +22.7 ps at SS, +9.4 at TT, +2.2 at FF in `func`; +5.0, +7.7 and +2.2 in `shift` | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
+| throughput | cycles x LANES per two-offset PRB at most 384 | 96 x 4 = 384 | final-2 (`85624a7`, ECO `9e32fbc`), sign-off bench |
 | one-offset rate, 16 layers | max(48, 12 + 3L) = 60 cycles | 60.00 | bench `+test=rate`, `5a6c652` |
-| transform latency | at most 15 cycles, the same for every RE | 13 cycles for every RE at 1, 5 and 16 layers, on the routed netlist and the RTL | final (`aeadd40`, ECO `3d8a482`), `make own-checks` |
-| placed cells | about 50,000 | 46,802 standard cells without taps, 2,583 of them hold delay cells (50,984 with 4,172 taps and 10 macros) | final (`aeadd40`, ECO `3d8a482`), sign-off |
-| starting utilization | 54% | 53.97% | final (`aeadd40`), floorplan report; `make check-floorplan` passes |
-| outline | 1.25:1, die at most 35,715 um2 | die 209.574 x 167.670 um (1.2499:1), 35,139 um2, fixed in the flow settings | final (`aeadd40`, ECO `3d8a482`), sign-off |
-| SLVT share | at most 28% | 3.92% | final (`aeadd40`, ECO `3d8a482`), `make own-checks` |
-| clock insertion and skew | 350 ps, 80 ps | `clk` 230.4 to 319.8 ps, skew 89.5 ps at SS (fails, the earliest sink is a register file clock pin); 158.1 to 216.4 ps, skew 58.4 ps at FF; `ring_clk` skew 9.6 and 8.4 ps | final (`aeadd40`, ECO `3d8a482`), `make own-checks` |
-| clock slew | 60 ps at TT | at most 41.7 ps | final (`aeadd40`, ECO `3d8a482`), sign-off |
-| register fanout | at most 24 loads | 25 at one register (fails); the next largest 21 | final (`aeadd40`, ECO `3d8a482`), `make own-checks` |
-| global route overflow, router markers | none | 0, 0 | final (`aeadd40`), global route and detailed route reports |
-| static IR drop | 3% per rail | 1.50% on VDD, 2.47% on VSS (estimate, with the SRAM models' power) | final (`aeadd40`, ECO `3d8a482`), sign-off |
-| power | no limit | 123.9 mW at TT on the workload, 88.4 mW of it in the SRAM models (an estimate) | final (`aeadd40`, ECO `3d8a482`), sign-off |
-| DRC, LVS | no error | DRC: no error in the windows that the deck sampled (181,446 markers of rules that stock blocks break too were not judged). LVS: no open and no short, traced without device extraction, since the kit has no LVS deck | final (`aeadd40`, ECO `3d8a482`), sign-off |
-| coverage | 90% of lines and branches | 99.3% and 95.1% | final (`aeadd40`, ECO `3d8a482`), sign-off; also in CI at `93396ab` and `ecb6811` |
-| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | final (`aeadd40`, ECO `3d8a482`), sign-off; also in CI at `93396ab` and `ecb6811` |
+| transform latency | at most 15 cycles, the same for every RE | 13 cycles for every RE at 1, 5 and 16 layers, on the routed netlist and the RTL | final-2 (`85624a7`, ECO `9e32fbc`), `make own-checks` |
+| placed cells | about 50,000 | 46,462 standard cells without taps, 2,278 of them hold delay cells (50,644 with 4,172 taps and 10 macros) | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
+| starting utilization | 54% | 53.96% | final-2 (`85624a7`), floorplan report; `make check-floorplan` passes |
+| outline | 1.25:1, die at most 35,715 um2 | die 209.574 x 167.670 um (1.2499:1), 35,139 um2, fixed in the flow settings | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
+| SLVT share | at most 28% | 3.93% | final-2 (`85624a7`, ECO `9e32fbc`), `make own-checks` |
+| clock insertion and skew | 350 ps, 80 ps | `clk` 252.2 to 312.4 ps, skew 60.2 ps at SS; 167.8 to 221.3 ps, skew 53.5 ps at FF, over every register and SRAM clock pin; `ring_clk` skew 6.7 and 8.1 ps | final-2 (`85624a7`, ECO `9e32fbc`), `make own-checks` |
+| clock slew | 60 ps at TT | at most 50.7 ps | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
+| register fanout | at most 24 loads | at most 22 | final-2 (`85624a7`, ECO `9e32fbc`), `make own-checks` |
+| global route overflow, router markers | none | 0, 0 | final-2 (`85624a7`), global route and detailed route reports |
+| static IR drop | 3% per rail | 1.50% on VDD, 2.47% on VSS (estimate, with the SRAM models' power) | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
+| power | no limit | 123.8 mW at TT on the workload, 88.4 mW of it in the SRAM models (an estimate) | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
+| DRC, LVS | no error | DRC: no error in the 72 of 357 windows that the deck sampled (181,841 markers of rules that stock blocks break too were not judged). LVS: no open and no short, traced without device extraction, since the kit has no LVS deck | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
+| coverage | 90% of lines and branches | 99.3% and 95.1% | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
+| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
 
 The runs are described in [runs/](runs/README.rst), and
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote for
-run final.
+run final-2.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model and its cases,
-the RTL of every unit at LANES 3 to 6, frozen at `e6491a6` at LANES 4, the
-testbench and its internal checks, coverage and mutants in CI, the
-constraints for `func` and `shift`, and the flow from synthesis through the
-ECO to GDS with a fixed outline. The tree stage now gives every SRAM clock
-pin its own leaf buffer and cuts the 16 scan chains in clock tree order, so
-the ECO changes no clock net, and the hold delay cells fell from 5,569 to
-2,583 (route-3 at `e6491a6` against final at `aeadd40`). The project's scripts for scan shift,
-four-state reset, SLVT share and transform latency pass on run final. The
-hand-off views of run final pass `make check-views` (see below).
+the RTL of every unit at LANES 3 to 6, frozen at `e6491a6` at LANES 4 with
+one change since for a reason from a report (`00e9ce6`, a third copy of the
+input half register for the fanout limit), the testbench and its internal
+checks, coverage and mutants in CI, the constraints for `func` and `shift`,
+the flow from synthesis through the ECO to GDS with a fixed outline, and the
+hand-off views with their checks. The tree stage gives every SRAM clock pin
+its own leaf buffer, times each move of one, and cuts the 16 scan chains in
+clock tree order, so the ECO changes no clock net. The hold delay cells fell
+from 5,569 to 2,278 (route-3 at `e6491a6` against final-2).
 
-Open:
+Open, and the figures that are estimates:
 
-- The `clk` skew at SS is 89.5 ps (run final, `aeadd40` with ECO `3d8a482`), over 80. In its last pass
-  the tree stage moved one register file's clock buffer a tree net up and
-  did not time it again, and on the extracted layout that `wclk` pin is
-  clocked at 230.4 ps, 39.8 ps before the registers' mean of 270.2 ps. The
-  flow's own clock report leaves the SRAM pins out, so the tree stage did
-  not see it.
-- One register, `antenna_input.half_register.replica[0].stage[0]`, drives
-  25 loads (run final, `aeadd40` with ECO `3d8a482`): the one-pass synthesis reads that replica bit in 24
-  gates. Buffers do not count, so the fix is in synthesis or the replica
-  groups.
-- The ECO found nothing to repair in run final (`3d8a482`). Its first
-  version (`aeadd40`), with a 5 ps hold margin, added 20 delay cells and
-  stopped at a pin without access (DRT-1231); the second (`0b41e2d`) routed
-  that pin's net again and ended with 364 router markers. An ECO that adds cells has not routed clean since route-3, and
-  its detailed route still covers the whole die.
-- The ECO's repair estimates the nets it changes from wire loads
-  (EST-0027); with no net changed in run final, that estimate was not
-  compared with global-route parasitics.
-- Antennas were not checked, since the kit has no antenna rules. LVS traced
-  the metal to the cells' pins and extracted no device, since the kit has
-  no LVS deck. DRC samples windows of the die. Sign-off's `crossings` check
-  did not search the shift mode.
+- The SRAM timing and power rest on the kit's typical-only SRAM models, so
+  the SRAM paths, the power and the IR drop are estimates.
+- DRC samples 72 of the die's 357 windows. Antennas were not checked, since
+  the kit has no antenna rules. LVS traced the metal to the cells' pins and
+  extracted no device, since the kit has no LVS deck. Sign-off's `crossings`
+  check did not search the shift mode.
+- The ECO found nothing to repair in final-2 and changed no net. Its repair
+  times each net that it changes from that net's incremental global route,
+  but an ECO that adds cells has not routed clean since route-3, and the
+  router cannot be confined to the changed nets (record "Run final-2",
+  section ECO parasitics).
 - Five mutants of sign-off's draw survive its bench, which stays at the
   ports, at LANES 4. The bench's internal checks and its `prb_count` run,
   which only the project's own RTL builds run, catch all five
   (`python3 tests/check_demos.py` at `3fd9b53`), but sign-off's figure
   stays 29 of 30 and 16 of 20. The [testbench notes](tb/README.rst) give the
   details.
-- The SRAM timing and power rest on typical-only models, so those figures
-  are estimates.
-- LANES stays at 4. At 46,802 cells (run final, `aeadd40`) the block is under 50,000, and LANES 3
-  would take cells away; no routed run at LANES 3 was made.
-- Release 1.0 waits for the two failing scripts: `signoff run --release`
-  was not run, since nothing may be open for it.
+- LANES stays at 4. At LANES 3 the same flow places 45,366 cells against
+  46,214 at LANES 4 (taps and macros included), so it comes no nearer the
+  50,000 that the block was sized for (record "Run final-2", section
+  LANES 3).
 
-The hand-off views of run final were written by `make views` at `1ad80f0`
-and pass `make check-views` at `26b3515`: the LEF holds the frozen die, 476
+The hand-off views of run final-2 were written by `make views` at `9e32fbc`
+and pass `make check-views` at `eff1347`: the LEF holds the frozen die, 476
 signal pins on their edges and reachable and 24 supply pins at the bump
 sites; the GDS has the same outline and 500 pin shapes of the 478 pins; the
-netlist has the database's 46,812 instances and 10,691 flops, with the 16
+netlist has the database's 46,472 instances and 10,692 flops, with the 16
 chains of the scan description connected; both Liberty models meet every
-budget and agree with the block's own port timing within 5 ps (1.2 ps at
-most); and four instances timed from the LEF and Liberty views alone meet
-setup and hold at SS and FF. The SDC and SPEF views are not checked.
+budget and agree with the block's own port timing within 5 ps (0.9 ps at
+most); the netlist, SDC and SPEF views read in OpenSTA alone give the
+block's worst setup and hold slack in `func` and `shift` at SS and FF to
+0.01 ps; and four instances timed from the LEF and Liberty views alone meet
+setup and hold at SS and FF. `make check-views-demo` shows each check
+failing on a damaged view. The run record "Run final-2", section Views,
+gives the lines.
 
 The block is one level, so there is no flat timing across a hierarchy to
 script.
+
+## Release
+
+Release 1.0 is the commit tagged `v1.0`. It rests on run final-2: `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of `85624a7` in an
+empty build folder, with the ECO, sign-off and own scripts run again at
+`9e32fbc` (only comments of the ECO script changed). That run ends in
+`SIGNOFF PASS amalthea_ulbf: 28 passed` and `own checks passed: scan-shift
+reset-x clock-tree vt-share fanout latency`. On the same build, with the
+pending list empty, `signoff run signoff/amalthea_ulbf.toml --release` at
+`eff1347` ends in `SIGNOFF PASS amalthea_ulbf: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults` (its `record` check finds the
+run's figures within tolerance of `runs/signoff.csv`), and the views that `make views` wrote pass `make
+check-views`. Commits after `9e32fbc` change no input of a flow stage, so
+`make signoff` at `v1.0` rebuilds the same layout.
+
+To build and check the views of a release from a clean checkout:
+
+```sh
+make signoff THREADS=8
+make views
+make check-views
+```
+
+The views land in `build/amalthea_ulbf/views/`: `amalthea_ulbf.gds`,
+`amalthea_ulbf.lef`, `amalthea_ulbf_ss.lib` and `amalthea_ulbf_ff.lib`,
+`amalthea_ulbf.v`, `amalthea_ulbf.spef`, `amalthea_ulbf_func.sdc` and
+`amalthea_ulbf_shift.sdc`, and `amalthea_ulbf_scan.txt`. The
+[integration notes](doc/integration.rst) say how the chip uses them, and the
+[specification](doc/specification.rst) and the model under `model/` go with
+them.
 
 ## Using the repository
 
@@ -133,7 +156,7 @@ Verilog, KLayout and Python 3, with the ASAP7 platform under `$FLOW_HOME`.
 | `make own-checks` | the project's own scripts on the layout after the ECO: scan shift, four-state reset, clock tree, SLVT share, register fanout and transform latency |
 | `make -f flow/checks.mk fanout-demo` | one of six `-demo` targets: builds a bad input for a script and passes only if the script fails on it |
 | `make views` | writes the GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF, the SDC of `func` and `shift` and the scan description of the layout after the ECO into `build/amalthea_ulbf/views/` |
-| `make check-views` | holds the views to the block: LEF, GDS, netlist, both Liberty models against the block's port timing, and four instances on the ring from the views alone; `make check-views-demo` shows each part failing on a damaged view |
+| `make check-views` | holds the views to the block: LEF, GDS, netlist, both Liberty models against the block's port timing, the netlist, SDC and SPEF views in OpenSTA against the block's timing of each mode, and four instances on the ring from the views alone; `make check-views-demo` shows each part failing on a damaged view |
 | `make hold-cells CHECK_DB=...` | counts the hold delay cells of a database by the class of endpoint they serve |
 
 Documents: [specification](doc/specification.rst),
