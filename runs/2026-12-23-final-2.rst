@@ -31,13 +31,21 @@ that pin at 230.4 ps. Each move of an SRAM leaf buffer is now timed at once
 on fresh parasitics and undone unless the pin comes nearer its target
 without going earlier than the latest register less the skew limit and half
 the guard (``a465164``). The stage ends by timing every register and SRAM
-clock pin and fails if the skew is over 80 ps. In final-2 eight buffers moved
-one net up and every further move was refused:
+clock pin and fails if the skew is over 80 ps. In final-2 the three passes
+moved eight of the 12 buffers one net up and refused every other move. The
+buffer of ``ram_high``'s ``wclk`` stayed in the first pass and moved in the
+second, after six other buffers had moved (the cause of the 21 ps between
+the two timings was not traced):
 
 .. code-block:: text
 
-   sram_clock_buffer_0 moves up to clknet_1_0_0_clk_regs, now at 280.0 ps
    sram_clock_buffer_0 stays on clknet_3_2_0_clk_regs: on clknet_1_0_0_clk_regs it would be at 258.9 ps
+   sram_clock_buffer_2 moves up to clknet_1_0_0_clk_regs, now at 266.4 ps
+   ...
+   sram_clock_buffer_0 moves up to clknet_1_0_0_clk_regs, now at 280.0 ps
+   ...
+   sram_clock_buffer_6 stays on clknet_1_0_0_clk_regs: on clknet_0_clk_regs it would be at 229.7 ps
+   ...
    clk registers and SRAM pins at SS: 280.3 to 339.2 ps, skew 58.9 ps
 
 The own clock tree script then gives 60.2 ps at SS and 53.5 ps at FF on the
