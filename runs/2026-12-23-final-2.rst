@@ -307,11 +307,31 @@ once with the first start of final-2's and started again.
    * - global route WNS and hold WNS
      - +60.8 ps, +4.8 ps
      - +60.0 ps, +4.7 ps
+   * - routed WNS and hold WNS, extracted, before the ECO
+     - +65.1 ps, -0.3 ps (TNS -0.3 ps)
+     - +53.5 ps, +2.2 ps
+   * - router markers
+     - 0
+     - 0
+   * - routed standard cells without taps, hold delay cells among them
+     - 45,862, 2,480
+     - 46,462, 2,278
+   * - ``clk`` insertion and skew on the routed layout, flow's report, SS
+       and FF
+     - 239.6 to 294.5 ps, 54.9 ps; 164.1 to 205.7 ps, 41.6 ps
+     - 239.4 to 296.8 ps, 57.4 ps; 159.5 to 209.8 ps, 50.3 ps
+   * - SLVT share of the routed layout
+     - 4.12%
+     - 3.93%
+   * - detailed route, time and peak memory
+     - 7,559 s with 4 threads beside other runs, 22,732 MB
+     - 4,056 s with 8 threads, 24,139 MB
 
-Its detailed route had not finished when this record was written.
-
-LANES 3 takes 848 cells away at placement, so it cannot come nearer the
-50,000 cells that the block was sized for, and LANES stays at 4. At the
+The LANES 3 run stopped after the finish stage, so its ECO, which would
+repair the 0.3 ps hold miss, sign-off and the own scripts were not run on
+it. On the routed layout LANES 3 has 600 standard cells fewer than LANES 4,
+so it comes no nearer the 50,000 cells that the block was sized for, and
+LANES stays at 4. It also has 202 more hold delay cells. At the
 frozen die it also starts at 53.52%, outside the 54% within 0.1 point that
 ``make check-floorplan`` holds.
 

@@ -232,15 +232,14 @@ otherwise.
      - 19,746, 59%
    * - lanes3
      - ``85624a7`` with ``LANES=3``, clean clone, 4 threads
-     - global route and repair (its detailed route had not finished when
-       this table was written)
-     - +60.8
+     - detailed route and finish (no ECO, no sign-off)
+     - +65.1
      - 0.0
-     - +4.8 / 0.0
+     - -0.3 / -0.3
      - 0
-     - n/a
-     - not counted
-     - not counted
+     - 0
+     - 50,044
+     - 19,627, 59%
 
 Records of the runs that decided something:
 

@@ -86,10 +86,11 @@ Open, and the figures that are estimates:
   (`python3 tests/check_demos.py` at `3fd9b53`), but sign-off's figure
   stays 29 of 30 and 16 of 20. The [testbench notes](tb/README.rst) give the
   details.
-- LANES stays at 4. At LANES 3 the same flow places 45,366 cells against
-  46,214 at LANES 4 (taps and macros included), so it comes no nearer the
-  50,000 that the block was sized for (record "Run final-2", section
-  LANES 3).
+- LANES stays at 4. At LANES 3 the same flow ends with 45,862 standard
+  cells on the routed layout against 46,462 at LANES 4, so it comes no
+  nearer the 50,000 that the block was sized for. That run stopped before
+  the ECO with a hold miss of 0.3 ps, and no sign-off ran on it (record
+  "Run final-2", section LANES 3).
 
 The hand-off views of run final-2 were written by `make views` at `9e32fbc`
 and pass `make check-views` at `eff1347`: the LEF holds the frozen die, 476
