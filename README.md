@@ -111,7 +111,7 @@ script.
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. It rests on run final-2: `make
+Release 1.0 is commit `24c61ee`, tagged `v1.0`. It rests on run final-2: `make
 signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of `85624a7` in an
 empty build folder, with the ECO, sign-off and own scripts run again at
 `9e32fbc` (only comments of the ECO script changed). That run ends in
