@@ -71,12 +71,14 @@ Open, and the figures that are estimates:
 
 - The SRAM timing and power rest on the kit's typical-only SRAM models, so
   the SRAM paths, the power and the IR drop are estimates.
-- DRC samples 72 of the die's 357 windows. Antennas were not checked, since
+- DRC samples 72 of the die's 357 windows (final-2, `85624a7` with ECO
+  `9e32fbc`, sign-off). Antennas were not checked, since
   the kit has no antenna rules. LVS traced the metal to the cells' pins and
   extracted no device, since the kit has no LVS deck. Sign-off's `crossings`
   check did not search the shift mode.
 - The ECO found nothing to repair in final-2 and changed no net. Its repair
   times each net that it changes from that net's incremental global route,
+  (39 nets in a 5 ps hold trial on final-2's routed database at `85624a7`),
   but an ECO that adds cells has not routed clean since route-3, and the
   router cannot be confined to the changed nets (record "Run final-2",
   section ECO parasitics).
@@ -84,10 +86,11 @@ Open, and the figures that are estimates:
   ports, at LANES 4. The bench's internal checks and its `prb_count` run,
   which only the project's own RTL builds run, catch all five
   (`python3 tests/check_demos.py` at `3fd9b53`), but sign-off's figure
-  stays 29 of 30 and 16 of 20. The [testbench notes](tb/README.rst) give the
+  stays 29 of 30 and 16 of 20 (final-2, `85624a7` with ECO `9e32fbc`). The [testbench notes](tb/README.rst) give the
   details.
 - LANES stays at 4. At LANES 3 the same flow ends with 45,862 standard
-  cells on the routed layout against 46,462 at LANES 4, so it comes no
+  cells on the routed layout (run lanes3, `85624a7` with `LANES=3`) against
+  46,462 at LANES 4 (final-2), so it comes no
   nearer the 50,000 that the block was sized for. That run stopped before
   the ECO with a hold miss of 0.3 ps, and no sign-off ran on it (record
   "Run final-2", section LANES 3).
