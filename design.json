@@ -72,7 +72,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=directed +cases=arithmetic",
+      "+test=directed +cases=arithmetic,saturation",
       "+test=directed +cases=windows",
       "+test=rate +cases=one_offset_rate",
       "+test=stalls +cases=windows,layer_maps +seed=1",

@@ -109,7 +109,8 @@ Reset values hold while the reset of the port's clock domain is asserted.
      - ``clk``
      - not defined
      - one layer l for REs 4j to 4j+3, RE 4j+i in bits [32i+31 : 32i], I low
-       and Q high
+       and Q high, each in [-32768, 32767] in release 1.0 and in
+       [-32767, 32767] in release 1.1
    * - ``layer_tuser``
      - out
      - 8

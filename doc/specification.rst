@@ -67,7 +67,8 @@ right shift.
      - 21
    * - output
      - ``z = (B + r) >> s`` with ``r = 2^(s-1)`` for s > 0 and 0 for s = 0,
-       then saturate to [-32768, 32767]
+       then saturate to [-32768, 32767] in release 1.0 or to
+       [-32767, 32767] in release 1.1
      - 16
 
 The coefficient table for k = 0 to 15 follows from C and S for k = 0 to 4:
@@ -103,6 +104,13 @@ magnitude (16 x 46,336 = 741,376, less than 2^20).
 
 The twiddle W4^t for t mod 4 = 0, 1, 2, 3 multiplies (a + jb) into
 (a + jb), (b - ja), (-a - jb) and (-b + ja).
+
+Release 1.1 saturates symmetrically, so that a stage downstream can negate
+any sample without overflow. Every rounded value below -32767 becomes
+-32767, including -32768, which therefore never leaves the block. Rounding
+and everything else are the same in both releases. For example, at s = 1 a
+beam value of -65537 rounds to -32768, which release 1.0 passes on and
+release 1.1 turns into -32767.
 
 Worked example
 ~~~~~~~~~~~~~~

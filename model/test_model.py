@@ -124,6 +124,46 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(model.scale(-65536, 1), -32768)
         self.assertEqual(model.scale(-65537, 1), -32768)
 
+    def test_saturation_edges(self):
+        # Rounded value, then its 1.0 and 1.1 results
+        edges = ((-32770, -32768, -32767), (-32769, -32768, -32767), (-32768, -32768, -32767),
+                 (-32767, -32767, -32767), (-32766, -32766, -32766), (32766, 32766, 32766),
+                 (32767, 32767, 32767), (32768, 32767, 32767))
+        for shift in (0, 1, 2, 4, 7):
+            half = (1 << shift) >> 1
+            for rounded, old, new in edges:
+                # Lowest and highest beam value that round to the same value
+                for value in ((rounded << shift) - half, (rounded << shift) + max(half - 1, 0)):
+                    with self.subTest(shift=shift, value=value):
+                        self.assertEqual(model.round_shift(value, shift), rounded)
+                        self.assertEqual(model.scale(value, shift), old)
+                        self.assertEqual(model.scale(value, shift, "1.0"), old)
+                        self.assertEqual(model.scale(value, shift, "1.1"), new)
+
+    def test_saturation_releases(self):
+        self.assertEqual(model.scale(-524288, 4, "1.1"), -32767)
+        self.assertEqual(model.scale(-524288 + 16, 4, "1.1"), -32767)
+        self.assertEqual(model.scale(-65537, 1, "1.0"), -32768)
+        self.assertEqual(model.scale(-65537, 1, "1.1"), -32767)
+        self.assertEqual(model.scale(-65538, 1, "1.1"), -32767)
+        self.assertEqual(model.scale(65533, 1, "1.1"), 32767)
+        self.assertEqual(model.scale(-40000, 0, "1.1"), -32767)
+        self.assertEqual(model.scale(-6, 2, "1.1"), -1)
+        with self.assertRaises(ValueError):
+            model.scale(0, 0, "1.2")
+
+    def test_release_through_ports(self):
+        samples = [[[(-32768, 32767)] * 4 for _ in range(4)] for _ in range(model.RES_PER_PRB)]
+        antenna = prb_beats(2, samples, last=True)
+        descriptors = [descriptor_beat(2, True, layers=[(0, 0), (5, 0)])]
+        for release, low in (("1.0", -32768), ("1.1", -32767)):
+            result = model.run(antenna, descriptors, 0, after_reset=False, release=release)
+            lanes = model.unpack_words(result.beats[0][0])
+            self.assertEqual(lanes[0], (low, 32767))
+            self.assertEqual(result.counts(), (0, 0, 0, 0, 1))
+        self.assertNotIn(-32768, [sample for data, _, _ in result.beats
+                                  for lane in model.unpack_words(data) for sample in lane])
+
     def test_dft_by_complex_products(self):
         rng = random.Random(11)
         for _ in range(50):
@@ -289,15 +329,38 @@ class Pairing(unittest.TestCase):
         self.assertEqual(model.unpack_words(result.beats[3][0])[0], (1000, 0))
 
 
+class SaturationCase(unittest.TestCase):
+    def counts(self, builder):
+        case = builder()
+        return make_cases.saturation_counts(case, make_cases.evaluate(case))
+
+    def test_every_position_and_layer(self):
+        counts = self.counts(make_cases.saturation_case)
+        self.assertEqual(make_cases.saturation_misses(counts), [])
+        for slot in range(4):
+            for part in "IQ":
+                for name in ("exact", "below", "above"):
+                    with self.subTest(slot=slot, part=part, kind=name):
+                        hits = [counts[(layer, slot, part)][name] for layer in range(16)]
+                        self.assertGreater(min(hits), 0)
+
+    def test_misses_are_reported(self):
+        # windows never reaches the limits, so every layer and position misses
+        misses = make_cases.saturation_misses(self.counts(make_cases.windows_case))
+        self.assertIn("no exact sample on layer 0 slot 0 I", misses)
+        self.assertIn("no below sample on layer 15 slot 3 Q", misses)
+
+
 class CommittedCases(unittest.TestCase):
     def test_cases_replay(self):
         folders = sorted(path for path in make_cases.CASES.iterdir() if path.is_dir())
         self.assertTrue(folders, "no cases under tests/cases")
         for folder in folders:
-            with self.subTest(case=folder.name):
-                expected, computed = make_cases.replay(folder)
-                self.assertEqual(expected[1], computed[1])
-                self.assertTrue(expected[0] == computed[0], "layer beats differ")
+            for release in make_cases.EXPECTED_FILES:
+                with self.subTest(case=folder.name, release=release):
+                    expected, computed = make_cases.replay(folder, release)
+                    self.assertEqual(expected[1], computed[1])
+                    self.assertTrue(expected[0] == computed[0], "layer beats differ")
 
     def test_generator_matches(self):
         for name, (_, _, files) in make_cases.generate().items():

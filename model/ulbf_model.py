@@ -11,6 +11,7 @@ MAX_LAYERS = 16
 COUNT_LIMIT = 0xFFFF
 SAMPLE_MIN = -(1 << 15)
 SAMPLE_MAX = (1 << 15) - 1
+RELEASES = ("1.0", "1.1")
 
 
 # Ramp coefficients
@@ -83,10 +84,21 @@ def pass_beams(elements, offset):
     return beams
 
 
-def scale(value, shift):
+def round_shift(value, shift):
     rounding = (1 << (shift - 1)) if shift > 0 else 0
-    z = (value + rounding) >> shift
-    return max(SAMPLE_MIN, min(SAMPLE_MAX, z))
+    return (value + rounding) >> shift
+
+
+def saturate(value, release="1.0"):
+    # Release 1.1 stops at -32767 so that every sample can be negated
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release}")
+    low = SAMPLE_MIN if release == "1.0" else -SAMPLE_MAX
+    return max(low, min(SAMPLE_MAX, value))
+
+
+def scale(value, shift, release="1.0"):
+    return saturate(round_shift(value, shift), release)
 
 
 # Field packing
@@ -237,7 +249,7 @@ def split_descriptors(beats, after_reset):
 
 # Transform of one paired PRB
 
-def transform(prb, descriptor, shift):
+def transform(prb, descriptor, shift, release="1.0"):
     """Returns the layer beats (tdata, tuser, tlast) of a processed PRB."""
     layer_count = descriptor.layer_count
     used_passes = (0, 1) if descriptor.two_pass else (0,)
@@ -247,7 +259,7 @@ def transform(prb, descriptor, shift):
         beams = {p: pass_beams(elements, descriptor.offsets[p]) for p in used_passes}
         for l in range(layer_count):
             i, q = beams[descriptor.passes[l]][descriptor.beams[l]]
-            samples[l][re] = (scale(i, shift), scale(q, shift))
+            samples[l][re] = (scale(i, shift, release), scale(q, shift, release))
 
     beats = []
     for l in range(layer_count):
@@ -308,9 +320,10 @@ def shift_for(shift, first_beat):
     return current
 
 
-def run(antenna, descriptors, shift, after_reset=True):
+def run(antenna, descriptors, shift, after_reset=True, release="1.0"):
     """antenna holds (tdata, tuser, tlast) beats, descriptors (tdata, tlast) beats.
-    Without after_reset both streams start at a symbol start."""
+    Without after_reset both streams start at a symbol start. release picks the
+    saturation of the layer samples."""
     result = Result()
     prbs, result.pending_beats = split_antenna(antenna, after_reset)
     units = split_descriptors(descriptors, after_reset)
@@ -376,7 +389,7 @@ def run(antenna, descriptors, shift, after_reset=True):
         if prb.short or descriptor.malformed:
             result.events.append(Event("no_output", prb=prb, descriptor=descriptor))
             continue
-        beats = transform(prb, descriptor, shift_for(shift, prb.first_beat))
+        beats = transform(prb, descriptor, shift_for(shift, prb.first_beat), release)
         result.events.append(Event("output", prb=prb, descriptor=descriptor,
                                    first_output=len(result.beats), output_beats=len(beats)))
         result.beats.extend(beats)
