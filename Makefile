@@ -182,10 +182,13 @@ views: $(VIEWS_DB)
 # Both run, and either failing fails the target. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+# Release 1.0 first, then the saturation ECO on its layout (release 1.1),
+# each with the project's own checks on its own layout.
 signoff: $(BUILD_DIR)/eco_final.odb
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/amalthea_ulbf.toml --out build/signoff/amalthea_ulbf || status=1; \
 	$(MAKE) own-checks CHECK_DB=$(BUILD_DIR)/eco_final.odb || status=1; \
+	$(MAKE) signoff-saturation || status=1; \
 	exit $$status
 
 # The project's own checks come from flow/checks.mk when it is there.
@@ -226,3 +229,4 @@ FORCE:
 include tests/test.mk
 -include flow/checks.mk
 include flow/views.mk
+include flow/eco_saturation.mk

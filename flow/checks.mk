@@ -13,6 +13,12 @@ CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 OWN_CHECKS := scan-shift reset-x clock-tree vt-share fanout latency
 
+# RTL files that replace those of design.json of the same name in the RTL
+# runs, such as the patched copy of an ECO
+CHECK_RTL ?=
+RESET_X_RUN ?= $(CHECKS)/reset_x
+LATENCY_RTL_RUN ?= $(CHECKS)/latency_rtl
+
 # Transform latency of the RTL at LANES 4, as the interface document gives it
 LATENCY_CYCLES := 13
 
@@ -48,7 +54,7 @@ scan-shift: check-netlist
 
 # Four-state reset of the RTL
 reset-x:
-	tests/reset_x/run.sh $(CHECKS)/reset_x
+	tests/reset_x/run.sh $(RESET_X_RUN) $(CHECK_RTL)
 
 # Clock tree at both corners, one session each
 clock-tree:
@@ -73,7 +79,8 @@ latency: check-netlist
 	@status=0; \
 	$(PYTHON_EXE) tests/latency/run.py --netlist $(CHECK_RUN)/netlist.v --cells $(CHECK_CELLS) \
 	    --expect $(LATENCY_CYCLES) --build $(CHECK_RUN)/latency || status=1; \
-	$(PYTHON_EXE) tests/latency/run.py --rtl --expect $(LATENCY_CYCLES) --build $(CHECKS)/latency_rtl || status=1; \
+	$(PYTHON_EXE) tests/latency/run.py --rtl --expect $(LATENCY_CYCLES) --build $(LATENCY_RTL_RUN) \
+	    $(addprefix --file ,$(CHECK_RTL)) || status=1; \
 	exit $$status
 
 # Hold delay cells by the class of endpoint they serve

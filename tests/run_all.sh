@@ -30,6 +30,12 @@ step cases-match-model bash -c 'cd model && python3 make_cases.py --check'
 step signoff-function signoff run -j "$threads" signoff/amalthea_ulbf.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
+# The saturation ECO's patched copy: lock, design and bench against the
+# release 1.1 rule
+step saturation-source make eco-source
+step signoff-saturation-function signoff run -j "$threads" signoff/amalthea_ulbf_saturation.toml \
+    --only lock,design,bench --out build/signoff-ci-saturation
+
 # Own benches outside sign-off
 step ring-chain bash tests/run_ring_chain.sh
 step lanes-3-to-6 bash tests/run_lanes.sh
