@@ -233,46 +233,15 @@ foreach pin $endpoint_pins {
     set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
     foreach corner $corners {
         foreach delay {max min} {
+            tee -file $endpoints_file -append -quiet [list puts "check $corner $delay"]
             tee -file $endpoints_file -append -quiet [list report_checks -to [get_pins $name] -scenes $corner -path_delay $delay -format end -digits 1]
         }
     }
 }
 
-# Detailed route of the changed nets
-# The router can stop with DRT-1231 on a pin next to a new cell whose net
-# the ECO did not touch. That net's wires are destroyed too and the route
-# runs again.
-set rounds 0
-while 1 {
-    set log $report_dir/eco_route_$rounds.log
-    set route [list detailed_route -droute_end_iter $route_iterations -output_drc $report_dir/eco_drc.rpt -verbose 1]
-    if {![catch {tee -file $log $route} message]} break
-    set channel [open $log]
-    set matches [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {![llength $matches] || [incr rounds] > 3} {
-        error "ECO detailed route: $message"
-    }
-    set pin_name [lindex $matches end]
-    set slash [string last / $pin_name]
-    set instance [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$instance eq "NULL"} {
-        error "ECO detailed route: no instance for $pin_name"
-    }
-    set net [[$instance findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "ECO: no access point at $pin_name, net [$net getName] routed again"
-    global_route -start_incremental
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-}
-set channel [open $report_dir/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-puts "ECO route markers: $violations"
-
+# Placed database and DEF for the route of the changed nets
 check_placement -verbose
 require_legal_macros
 require_supplies
-write_db $build_dir/eco_routed.odb
+write_db $build_dir/eco_placed.odb
+write_def $build_dir/eco_placed.def
