@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -exit
 COMMON := flow/common.tcl constraints/func.sdc
 LATE := $(COMMON) flow/late_common.tcl
 
-.PHONY: all synth floorplan scan pdn global-place place cts global-route detail-route finish eco gds views signoff own-checks \
+.PHONY: all synth floorplan scan pdn global-place place cts global-route detail-route finish eco gds views signoff signoff-release-1.0 own-checks \
 	check-floorplan check-floorplan-demo early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -179,16 +179,18 @@ views: $(VIEWS_DB)
 	$(if $(VIEWS_SPEF),cp $(VIEWS_SPEF) $(VIEWS_DIR)/amalthea_ulbf.spef)
 
 # Sign-off
-# Both run, and either failing fails the target. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# Release 1.0 and the saturation ECO on its layout (release 1.1), each with
+# the project's own checks on its own layout. The ECO's stages run beside
+# release 1.0's sign-off, and its own sign-off follows that one, so that
+# the two never write runs/signoff.csv at once (SIGNOFF_FLAGS=--record).
 SIGNOFF_FLAGS ?=
-# Release 1.0 first, then the saturation ECO on its layout (release 1.1),
-# each with the project's own checks on its own layout.
-signoff: $(BUILD_DIR)/eco_final.odb
+signoff:
+	$(MAKE) -k -j2 --output-sync=target signoff-release-1.0 signoff-saturation
+
+signoff-release-1.0: $(BUILD_DIR)/eco_final.odb
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/amalthea_ulbf.toml --out build/signoff/amalthea_ulbf || status=1; \
 	$(MAKE) own-checks CHECK_DB=$(BUILD_DIR)/eco_final.odb || status=1; \
-	$(MAKE) signoff-saturation || status=1; \
 	exit $$status
 
 # The project's own checks come from flow/checks.mk when it is there.

@@ -573,3 +573,20 @@ The kit's ``fakeram_256x128`` and ``fakeregfile_64x64`` are abstract models
 with no layout and one typical timing for all corners. The GDS therefore
 holds no layout for the ten macros, and timing figures that rest on them are
 estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the function only. Every layer sample saturates to
+[-32767, 32767], so the chip can negate any sample without overflow, and
+``layer_tdata`` never carries -32768 (0x8000) in a sample. Everything else
+at the ports, the latency and the throughput stays as in release 1.0.
+
+The change is an ECO on release 1.0's layout, and ``make
+compare-views-saturation`` sets its views against release 1.0's. On
+saturation ECO run 1 the LEF has the same outline and the same 478 pins
+with the same shapes, while the obstructions differ, since the ECO routed
+nets again. The Liberty port timing moved by at most 8.7 ps at SS (the
+setup of ``descriptor_tdata[105]``) and 4.1 ps at FF, because that run's
+router also rerouted port nets, so the chip must time with the 1.1 models.
+Release 1.1 is not made yet (README, section Release).

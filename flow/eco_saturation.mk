@@ -72,15 +72,11 @@ eco-cones: $(ECO_DIR)/cones.tcl
 
 # Patch, route, repair and finish on the start layout
 $(ECO_STAMPS)/patch.sum: $(BUILD_DIR)/eco_final.odb $(ECO_DIR)/cones.tcl FORCE
-	$(call eco_stamp,$(filter-out FORCE,$^) $(BUILD_DIR)/eco_final.spef flow/eco_patch.tcl flow/eco_route.tcl flow/eco_route_def.py flow/eco_load.tcl flow/eco_repair.tcl flow/eco_common.tcl flow/spef_without.py \
+	$(call eco_stamp,$(filter-out FORCE,$^) $(BUILD_DIR)/eco_final.spef flow/eco_patch.tcl flow/eco_repair.tcl flow/eco_common.tcl flow/spef_without.py \
 		flow/finish.tcl flow/stream_gds.py flow/routed_common.tcl $(LATE),Placement|Corners|Clock tree|Routing layers|Global routing|Detailed routing|ECO|Finishing)
 
 $(ECO_DIR)/eco_final.odb: $(ECO_STAMPS)/patch.sum
 	$(call eco_run,patch,$(ECO_ENV) $(OPENROAD) flow/eco_patch.tcl)
-	@cp $(ECO_REPORTS)/eco_changed_nets.txt $(ECO_DIR)/eco_route_nets.txt
-	$(call eco_run,route,for round in 1 2 3 4; do $(ECO_ENV) $(OPENROAD) flow/eco_route.tcl && exit 0; \
-	    test $$? -eq 3 || exit 1; done; exit 1)
-	$(call eco_run,load,$(ECO_ENV) $(OPENROAD) flow/eco_load.tcl)
 	$(call eco_run,routed_finish,$(ECO_ENV) FINISH_SOURCE=$(ECO_DIR)/eco_routed.odb FINISH_NAME=routed $(OPENROAD) flow/finish.tcl)
 	$(call eco_run,repair,$(ECO_ENV) ECO_REPAIR_SOURCE=routed $(OPENROAD) flow/eco_repair.tcl)
 	$(call eco_run,finish,$(ECO_ENV) FINISH_SOURCE=$(ECO_DIR)/eco.odb FINISH_NAME=eco_final $(OPENROAD) flow/finish.tcl)
@@ -88,9 +84,9 @@ $(ECO_DIR)/eco_final.odb: $(ECO_STAMPS)/patch.sum
 
 eco-patch eco-saturation: $(ECO_DIR)/eco_final.odb
 
-# Sign-off of the ECO and the own checks on its layout. The scan chains are
-# those of the start layout, since the ECO adds no flop.
-signoff-saturation: $(ECO_DIR)/eco_final.odb
+# Sign-off of the ECO and the own checks on its layout, after release 1.0's.
+# The scan chains are those of the start layout, since the ECO adds no flop.
+signoff-saturation: $(ECO_DIR)/eco_final.odb signoff-release-1.0
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/amalthea_ulbf_saturation.toml --out build/signoff/amalthea_ulbf_saturation || status=1; \
 	$(MAKE) own-checks-saturation || status=1; \

@@ -240,6 +240,27 @@ otherwise.
      - 0
      - 50,044
      - 19,627, 59%
+   * - saturation-1
+     - ECO scripts of ``e459d7e`` on final-2's layout after its ECO
+     - saturation ECO, whole-database detailed route, finish, sign-off
+       (28 passed; ``nets_rerouted`` 22,819 over its goal of 1,064)
+     - +52.7 (sign-off, SS)
+     - 0.0
+     - +1.4 / 0.0 (sign-off, FF)
+     - 0
+     - 0
+     - 51,026
+     - 19,788, 59%
+   * - saturation-held
+     - ``86c85de``, the changed nets routed alone with every other net held
+     - detailed route of the changed nets only (three tries, none clean)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 81 after 13 passes, best try
+     - n/a
+     - n/a
 
 Records of the runs that decided something:
 
@@ -263,6 +284,10 @@ Records of the runs that decided something:
 - ``2026-12-23-final-2.rst``: the fanout and clock skew fixes, run final-2
   with its sign-off and own scripts, the hold delay cells by class, the
   ECO's parasitics, the LANES 3 run and the view checks.
+- ``2026-12-23-saturation-eco.rst``: release 1.1's saturation change as a
+  functional ECO on final-2's layout, its derivation, run 1 with sign-off,
+  the tries at routing the changed nets alone, and the slack estimate of
+  the changed registers against sign-off's.
 
 ``place.png`` is the placed layout of place-4, and ``route.png`` the routed
 layout of run final-2, as the finish stage draws it

@@ -2,11 +2,15 @@ include = "signoff/amalthea_ulbf.limits.toml"
 design = "build/amalthea_ulbf_saturation/design.json"
 patience = 8
 
-# Release 1.1: the symmetric saturation ECO on release 1.0's layout
+# Release 1.1: the symmetric saturation ECO on release 1.0's layout.
+# -D eco=FOLDER judges a copy of the ECO's netlist and layout.
+[vars]
+eco = "build/amalthea_ulbf_saturation"
+
 [files]
-synth = "build/amalthea_ulbf_saturation/1_synth.v"
-odb = "build/amalthea_ulbf_saturation/eco_final.odb"
-gds = "build/amalthea_ulbf_saturation/eco_final.gds"
+synth = "$eco/1_synth.v"
+odb = "$eco/eco_final.odb"
+gds = "$eco/eco_final.gds"
 
 [frozen]
 start = "build/amalthea_ulbf/eco_final.odb"
@@ -28,8 +32,9 @@ reason = "the ECO removes the gates, and the delay cells behind them, that serve
 # Expected changes, derived from the two synthesized netlists before the run
 # (runs/2026-12-23-saturation-eco.rst): 420 gates added, 32 removed and 644
 # nets routed again. The allowances are 5% more cells for timing repair, one
-# delay cell removed behind each of the 16 changed registers, and 10% more
-# nets for the repair cells and the router's neighbours.
+# delay cell removed behind each of the 16 changed registers, and one more
+# net for each new cell, since the M2 wires that cross a new cell must move
+# off its pins.
 [[goal]]
 figure = "cells_added"
 max = 441
@@ -40,7 +45,7 @@ max = 48
 
 [[goal]]
 figure = "nets_rerouted"
-max = 708
+max = 1064
 
 [[goal]]
 figure = "cells_moved"

@@ -82,6 +82,13 @@ Open, and the figures that are estimates:
   but an ECO that adds cells has not routed clean since route-3, and the
   router cannot be confined to the changed nets (record "Run final-2",
   section ECO parasitics).
+- Release 1.1 (symmetric saturation, section Release) is not made. Its ECO
+  routes clean and passes every sign-off check but its own goal on rerouted
+  nets: the detailed router reroutes 22,819 nets for the 630 that the ECO
+  changes, against a goal of 1,064 (saturation ECO run 1, scripts of
+  `e459d7e`, listed in `signoff/pending`). Routing the changed nets alone,
+  with every other net held, did not come clean (81 markers at best, record
+  "Saturation ECO").
 - Five mutants of sign-off's draw survive its bench, which stays at the
   ports, at LANES 4. The bench's internal checks and its `prb_count` run,
   which only the project's own RTL builds run, catch all five
@@ -143,6 +150,38 @@ The views land in `build/amalthea_ulbf/views/`: `amalthea_ulbf.gds`,
 [specification](doc/specification.rst) and the model under `model/` go with
 them.
 
+### Release 1.1, in progress
+
+Release 1.1 changes one rule. Layer samples saturate symmetrically to
+[-32767, 32767], so that a stage downstream can negate any sample, and
+-32768 never leaves the block. Ports, port timing, latency, throughput,
+the ring and the scan chains stay as in 1.0. The change is a functional
+ECO on release 1.0's layout, and release 1.0's RTL and scripts are
+unchanged, so `make` still rebuilds the 1.0 database.
+
+- `eco/saturation.patch` changes the rounding unit and the bench. make
+  applies it to a copy of `rtl/` and `tb/` (`make eco-source`), and the
+  bench of the copy reads each case's `expected_1_1.hex`.
+- `make eco-saturation` synthesizes the copy with the frozen script,
+  finds the flops whose next state changed by proving the two netlists'
+  states equal (16 flops, bit 0 of each sample in the merge stage), writes
+  the patched cones with the expected changes, and patches release 1.0's
+  layout after its ECO: 420 gates in, 38 out, no start cell moved.
+- `signoff/amalthea_ulbf_saturation.toml` judges it, with a `[frozen]`
+  table on the 1.0 layout and goals on the cells and nets changed.
+  `make signoff` runs release 1.0's sign-off and own checks, then the
+  ECO's.
+
+On saturation ECO run 1 (scripts of `e459d7e`, on final-2's layout rebuilt
+from a clean clone of `635298a`), sign-off passes 28 checks, among them
+equivalence with the patched RTL, the bench and gate simulations of the
+patched RTL and the ECO's netlist, and all nine items of `frozen`. Setup
+WNS is +52.7 ps at SS and hold +23.6, +10.9 and +1.4 ps in `func` at SS,
+TT and FF. The project's own scripts pass on its layout. Its one miss is
+the `nets_rerouted` goal above, so release 1.1 is not signed off, and no
+`v1.1` tag exists. The record "Saturation ECO" has the derivation, the
+runs and the slack of the changed registers against sign-off's.
+
 ## Using the repository
 
 Required tools: `signoff` (the project's sign-off command; only its SIGNOFF
@@ -151,12 +190,14 @@ Verilog, KLayout and Python 3, with the ASAP7 platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the ring chain and the LANES 3 to 6 benches with the internal checks and the `prb_count` run, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the same with `--only lock,design,bench` on the saturation ECO's patched copy, the ring chain and the LANES 3 to 6 benches with the internal checks and the `prb_count` run, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `python3 tests/check_demos.py` | builds the bench on twelve bad inputs and passes only if each fails with its expected line (about 13 minutes) |
 | `make place` | synthesis to detailed placement, in `build/amalthea_ulbf/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the flow to GDS with the ECO stage, the whole `signoff run` and the project's own scripts (`make own-checks`, from `flow/checks.mk`) |
+| `make signoff` | the flow to GDS with the ECO stage, the whole `signoff run` and the project's own scripts (`make own-checks`, from `flow/checks.mk`), then the same for the saturation ECO on that layout |
+| `make eco-saturation` | the saturation ECO of release 1.1 on release 1.0's layout, in `build/amalthea_ulbf_saturation/` |
+| `make views-saturation`, `make check-views-saturation`, `make compare-views-saturation` | the views of the ECO layout, their checks, and their outline, pins and port timing against release 1.0's views (`make compare-views-demo` shows the comparison failing on a moved pin) |
 | `make own-checks` | the project's own scripts on the layout after the ECO: scan shift, four-state reset, clock tree, SLVT share, register fanout and transform latency |
 | `make -f flow/checks.mk fanout-demo` | one of six `-demo` targets: builds a bad input for a script and passes only if the script fails on it |
 | `make views` | writes the GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF, the SDC of `func` and `shift` and the scan description of the layout after the ECO into `build/amalthea_ulbf/views/` |
