@@ -23,6 +23,9 @@ flops: bit 0 of each of the eight samples in the merge delay line's first
 stage (``transform.merge.delay_line.stages[0,16,...,112]``) and in the
 write register (``transform.merge.shared_write.data[0,16,...,112]``). That
 is what the rule predicts, since -32768 and -32767 differ only in bit 0.
+Given the start netlist twice, the script proves all 24,273 signals and
+stops with ``the two netlists have the same function, so there is nothing
+to patch``.
 
 ``flow/eco_cones.tcl`` walks the patched netlist back from those 16 D pins
 to flops and ports, and ``flow/eco_derive.tcl`` finds the gates of the
@@ -145,10 +148,19 @@ Padding each new cell by one site on either side made it worse (about 200
 markers after 16 passes). The new cells sit in one dense patch beside the merge
 logic, and with the rest of the wiring held the router cannot clear it.
 
+A last try freed every net of at most 50 pins with M1 to M3 wiring within
+1 um of a new cell (2,469 routed nets; without the pin limit it also freed
+the scan enable and stopped with DRT-1231 on a flop's SE pin). It stayed at 211 markers from pass
+15 to pass 17. Freeing more nets gave more markers, not fewer, while the
+same router cleared the whole database in run 1. So the held special wires
+themselves seem to trouble the router (most markers were end-of-line
+keep-outs), and not the lack of free nets. That cause was not confirmed.
+
 So the stage routes the whole database, as in run 1, and the
 ``nets_rerouted`` goal stays open in ``signoff/pending``. The next attempts
-are to spread the new cells over more of the merge area before routing,
-and to release every net with wiring in the patch's region.
+are to find which rule the markers beside held wires break, and to route
+the changed nets from the routed database with its other wires kept in
+place by the router itself.
 
 Estimate against sign-off on the changed registers
 --------------------------------------------------
