@@ -584,7 +584,8 @@ at the ports, the latency and the throughput stays as in release 1.0.
 
 The change is an ECO on release 1.0's layout, and ``make
 compare-views-saturation`` sets its views against release 1.0's. On
-saturation ECO run 1 the LEF has the same outline and the same 478 pins
+saturation ECO run 1 (ECO scripts of ``e459d7e``, views written by ``make
+views`` with the view scripts of ``635298a``) the LEF has the same outline and the same 478 pins
 with the same shapes, while the obstructions differ, since the ECO routed
 nets again. The Liberty port timing moved by at most 8.7 ps at SS (the
 setup of ``descriptor_tdata[105]``) and 4.1 ps at FF, because that run's

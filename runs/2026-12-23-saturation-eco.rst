@@ -148,6 +148,8 @@ Padding each new cell by one site on either side made it worse (about 200
 markers after 16 passes). The new cells sit in one dense patch beside the merge
 logic, and with the rest of the wiring held the router cannot clear it.
 
+The padded try and the last one ran with uncommitted changes to the
+scripts of ``86c85de`` (the padding, and the margin and pin limit below).
 A last try freed every net of at most 50 pins with M1 to M3 wiring within
 1 um of a new cell (2,469 routed nets; without the pin limit it also freed
 the scan enable and stopped with DRT-1231 on a flop's SE pin). It stayed at 211 markers from pass
@@ -190,7 +192,8 @@ Views
 -----
 
 ``make views`` and ``make check-views`` on run 1's layout (with
-``BUILD_DIR`` set to the ECO's folder) pass: ``view checks passed:
+``BUILD_DIR`` set to the ECO's folder, with the view scripts of
+``635298a``, unchanged since) pass: ``view checks passed:
 check-views-lef check-views-gds check-views-netlist check-views-liberty
 check-views-sdc check-views-chip``. ``make compare-views-saturation`` finds
 the outline and all 478 pins of the LEF the same as release 1.0's, the

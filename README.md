@@ -87,8 +87,8 @@ Open, and the figures that are estimates:
   nets: the detailed router reroutes 22,819 nets for the 630 that the ECO
   changes, against a goal of 1,064 (saturation ECO run 1, scripts of
   `e459d7e`, listed in `signoff/pending`). Routing the changed nets alone,
-  with every other net held, did not come clean (81 markers at best, record
-  "Saturation ECO").
+  with every other net held, did not come clean (81 markers at best, with
+  the held-net scripts of `86c85de`, record "Saturation ECO").
 - Five mutants of sign-off's draw survive its bench, which stays at the
   ports, at LANES 4. The bench's internal checks and its `prb_count` run,
   which only the project's own RTL builds run, catch all five
