@@ -73,3 +73,53 @@ proc dead_cone {pins} {
     }
     return $dead
 }
+
+# Wiring of a net as a list of its wire codes: paths with their layers,
+# points, vias by name, patch rectangles and terminals. A branch names the
+# code that it starts from by kind and place, not by index, so that two
+# wirings compare equal whenever they have the same shapes in the same
+# order. A code that this does not know stops the script.
+proc wire_signature {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set codes {}
+    set places [dict create]
+    while 1 {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} break
+        set id [$decoder getJunctionId]
+        if {$op == $::odb::dbWireDecoder_PATH} {
+            set code [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+        } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+            set start [$decoder getJunctionValue]
+            if {![dict exists $places $start]} {
+                error "wire of [[$wire getNet] getName]: branch from code $start, which comes later"
+            }
+            set code [list junction [dict get $places $start] [[$decoder getLayer] getName] [$decoder getWireType]]
+        } elseif {$op == $::odb::dbWireDecoder_POINT} {
+            set code [list point {*}[lrange [$decoder getPoint] 0 1]]
+        } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+            set code [list point_ext {*}[lrange [$decoder getPoint_ext] 0 2]]
+        } elseif {$op == $::odb::dbWireDecoder_VIA} {
+            set code [list via [[$decoder getVia] getName]]
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+            set code [list tech_via [[$decoder getTechVia] getName]]
+        } elseif {$op == $::odb::dbWireDecoder_RECT} {
+            # The four offsets are the data of this code and the three after it
+            set code [list rect [$wire getData $id] [$wire getData [expr {$id + 1}]] \
+                [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]]
+        } elseif {$op == $::odb::dbWireDecoder_ITERM} {
+            set term [$decoder getITerm]
+            set code [list iterm [[$term getInst] getName] [[$term getMTerm] getName]]
+        } elseif {$op == $::odb::dbWireDecoder_BTERM} {
+            set code [list bterm [[$decoder getBTerm] getName]]
+        } elseif {$op == $::odb::dbWireDecoder_RULE} {
+            set code [list rule [[$decoder getRule] getName]]
+        } else {
+            error "wire of [[$wire getNet] getName]: wire code $op is not handled"
+        }
+        dict set places $id [list [llength $codes] {*}$code]
+        lappend codes $code
+    }
+    return $codes
+}

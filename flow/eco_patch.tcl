@@ -1,6 +1,7 @@
 # Functional ECO on the routed start layout: the gates of the changed cones
 # are taken out, the patched cones are put in beside their loads and
-# drivers, and only their nets are routed again
+# drivers, and their nets are routed globally. flow/eco_route.tcl routes
+# them in detail.
 source flow/settings.tcl
 source flow/common.tcl
 source flow/late_common.tcl
@@ -239,46 +240,8 @@ foreach pin $endpoint_pins {
     }
 }
 
-# Detailed route of the changed nets
-# The router works on the whole database and reroutes the neighbours of the
-# new cells as well (22,819 nets in the first run). Holding every other net
-# as a special net left 81 markers that 13 passes did not clear
-# (runs/2026-12-23-saturation-eco.rst), so the whole database is routed.
-#
-# The router can stop with DRT-1231 on a pin next to a new cell whose net
-# the ECO did not touch. That net's wires are destroyed too and the route
-# runs again.
-set rounds 0
-while 1 {
-    set log $report_dir/eco_route_$rounds.log
-    set route [list detailed_route -droute_end_iter $route_iterations -output_drc $report_dir/eco_drc.rpt -verbose 1]
-    if {![catch {tee -file $log $route} message]} break
-    set channel [open $log]
-    set matches [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {![llength $matches] || [incr rounds] > 3} {
-        error "ECO detailed route: $message"
-    }
-    set pin_name [lindex $matches end]
-    set slash [string last / $pin_name]
-    set instance [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$instance eq "NULL"} {
-        error "ECO detailed route: no instance for $pin_name"
-    }
-    set net [[$instance findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "ECO: no access point at $pin_name, net [$net getName] routed again"
-    global_route -start_incremental
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-}
-set channel [open $report_dir/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-puts "ECO route markers: $violations"
-
 check_placement -verbose
 require_legal_macros
 require_supplies
-write_db $build_dir/eco_routed.odb
+file delete $build_dir/eco_routed_freed.txt
+write_db $build_dir/eco_placed.odb

@@ -7,6 +7,7 @@ source flow/routed_common.tcl
 set_thread_count $threads
 
 set source_name $::env(ECO_REPAIR_SOURCE)
+file delete $build_dir/eco_repaired.odb $build_dir/eco.odb
 read_corner_libraries
 read_db $build_dir/$source_name.odb
 read_propagated_constraints
@@ -105,53 +106,17 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_repair_con
 global_connect
 puts "ECO repair nets to route again: [dict size $touched]"
 
-# Detailed route of the changed nets
-# The router runs only when the ECO changed something. Markers left here do
-# not stop the flow, since sign-off's routing check fails on any of them.
-#
-# The router can stop with DRT-1231 on a pin next to a new cell whose net
-# the ECO did not touch (the scan enable of a flop in the final run). That
-# net's wires are destroyed too and the route runs again.
-if {[dict size $touched]} {
-    set rounds 0
-    while 1 {
-        set log $report_dir/eco_repair_route_$rounds.log
-        set route [list detailed_route -droute_end_iter $route_iterations -output_drc $report_dir/eco_repair_drc.rpt -verbose 1]
-        if {![catch {tee -file $log $route} message]} break
-        set found 0
-        foreach file [list $log $build_dir/logs/eco_repair.log] {
-            if {$found || ![file exists $file]} continue
-            set channel [open $file]
-            set matches [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-            close $channel
-            if {[llength $matches]} {
-                set pin_name [lindex $matches end]
-                set found 1
-            }
-        }
-        if {!$found || [incr rounds] > 3} {
-            error "ECO detailed route: $message"
-        }
-        set slash [string last / $pin_name]
-        set instance [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$instance eq "NULL"} {
-            error "ECO detailed route: no instance for $pin_name"
-        }
-        set net [[$instance findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-        puts "ECO: no access point at $pin_name, net [$net getName] routed again"
-        global_route -start_incremental
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        global_route -end_incremental -congestion_report_file $report_dir/eco_repair_congestion.rpt
-    }
-    set channel [open $report_dir/eco_repair_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    puts "ECO repair route markers: $violations"
-}
-
+# The changed nets are routed in detail by flow/eco_route.tcl, and only
+# when the repair changed something.
 check_placement -verbose
 require_legal_macros
 require_supplies
-write_db $build_dir/eco.odb
+if {[dict size $touched]} {
+    set channel [open $report_dir/eco_repair_changed_nets.txt w]
+    puts $channel [join [dict keys $touched] \n]
+    close $channel
+    file delete $build_dir/eco_freed.txt
+    write_db $build_dir/eco_repaired.odb
+} else {
+    write_db $build_dir/eco.odb
+}

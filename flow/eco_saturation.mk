@@ -72,17 +72,31 @@ eco-cones: $(ECO_DIR)/cones.tcl
 
 # Patch, route, repair and finish on the start layout
 $(ECO_STAMPS)/patch.sum: $(BUILD_DIR)/eco_final.odb $(ECO_DIR)/cones.tcl FORCE
-	$(call eco_stamp,$(filter-out FORCE,$^) $(BUILD_DIR)/eco_final.spef flow/eco_patch.tcl flow/eco_repair.tcl flow/eco_common.tcl flow/spef_without.py \
+	$(call eco_stamp,$(filter-out FORCE,$^) $(BUILD_DIR)/eco_final.spef flow/eco_patch.tcl flow/eco_route.tcl flow/eco_repair.tcl flow/eco_common.tcl flow/spef_without.py \
 		flow/finish.tcl flow/stream_gds.py flow/routed_common.tcl $(LATE),Placement|Corners|Clock tree|Routing layers|Global routing|Detailed routing|ECO|Finishing)
 
 $(ECO_DIR)/eco_final.odb: $(ECO_STAMPS)/patch.sum
 	$(call eco_run,patch,$(ECO_ENV) $(OPENROAD) flow/eco_patch.tcl)
+	$(call eco_run,route,$(call eco_route,eco_placed,eco_routed,$(ECO_REPORTS)/eco_changed_nets.txt))
 	$(call eco_run,routed_finish,$(ECO_ENV) FINISH_SOURCE=$(ECO_DIR)/eco_routed.odb FINISH_NAME=routed $(OPENROAD) flow/finish.tcl)
 	$(call eco_run,repair,$(ECO_ENV) ECO_REPAIR_SOURCE=routed $(OPENROAD) flow/eco_repair.tcl)
+	@if [ -f $(ECO_DIR)/eco_repaired.odb ]; then $(MAKE) --no-print-directory eco-repair-route; fi
 	$(call eco_run,finish,$(ECO_ENV) FINISH_SOURCE=$(ECO_DIR)/eco.odb FINISH_NAME=eco_final $(OPENROAD) flow/finish.tcl)
 	$(PYTHON_EXE) flow/cell_report.py $(ECO_REPORTS)/eco_final_cells_raw.txt "Cells after the saturation ECO" > $(ECO_REPORTS)/eco_final_cells.txt
 
 eco-patch eco-saturation: $(ECO_DIR)/eco_final.odb
+
+# Detailed route of an edited database (1) into another (2), of the nets
+# listed in (3); again in a new session after each DRT-1231 (exit status 3
+# of flow/eco_route.tcl), four rounds at most
+eco_route = for round in 1 2 3 4; do $(ECO_ENV) ECO_ROUTE_SOURCE=$(1) ECO_ROUTE_TARGET=$(2) ECO_ROUTE_NETS=$(3) \
+	ECO_ROUTE_ROUND=$$round $(OPENROAD) flow/eco_route.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; done; \
+	echo "ECO route: DRT-1231 in four rounds"; exit 1
+
+# Route of the repair's changes, when it made any
+.PHONY: eco-repair-route
+eco-repair-route:
+	$(call eco_run,repair_route,$(call eco_route,eco_repaired,eco,$(ECO_REPORTS)/eco_repair_changed_nets.txt))
 
 # Sign-off of the ECO and the own checks on its layout, after release 1.0's.
 # The scan chains are those of the start layout, since the ECO adds no flop.
