@@ -589,5 +589,9 @@ views`` with the view scripts of ``635298a``) the LEF has the same outline and t
 with the same shapes, while the obstructions differ, since the ECO routed
 nets again. The Liberty port timing moved by at most 8.7 ps at SS (the
 setup of ``descriptor_tdata[105]``) and 4.1 ps at FF, because that run's
-router also rerouted port nets, so the chip must time with the 1.1 models.
-Release 1.1 is not made yet (README, section Release).
+router also rerouted port nets. On saturation ECO run 2 (ECO scripts of
+``ac9869f``, the same view scripts), whose router kept all but 396 of the
+nets that the ECO did not change, the LEF again has the same outline and
+the same 478 pins, and the port timing moved by at most 3.5 ps at SS and
+3.2 ps at FF (the setup of ``scan_in[7]``). The chip must still time with
+the 1.1 models. Release 1.1 is not made yet (README, section Release).

@@ -4,12 +4,13 @@ Saturation ECO: release 1.1 on the release 1.0 layout
 Release 1.1 saturates layer samples to [-32767, 32767]. The change was
 taken as a functional ECO on release 1.0's layout after its own ECO
 (``build/amalthea_ulbf/eco_final.odb`` of run final-2, rebuilt exactly by a
-clean clone of ``635298a``: same netlist, WNS +53.5 ps and hold +2.2 ps). We
-ran the ECO stage (``make eco-saturation``) with the scripts of ``e459d7e``
+clean clone of ``635298a``: same netlist, WNS +53.5 ps and hold +2.2 ps). The
+ECO stage ran (``make eco-saturation``) with the scripts of ``e459d7e``
 (run 1), and then tried to route the changed nets alone (held-net rounds,
-scripts of ``86c85de``, since removed). Sign-off ran on run 1's layout. The
-stage works and the layout passes every check but one, the ECO's own goal
-on rerouted nets, so release 1.1 is not made.
+scripts of ``86c85de``, since removed). Sign-off ran on run 1's layout,
+which passes every check but the ECO's own goal on rerouted nets. Run 2
+(scripts of ``ac9869f``, section Run 2) routes in the router's incremental
+mode and reroutes 1,063 nets against the goal of 1,064.
 
 Derivation before the run
 -------------------------
@@ -134,8 +135,8 @@ Routing the changed nets alone
 ------------------------------
 
 The router rips up neighbours wherever a new cell lands under existing
-wires, and it has no option that confines it to given nets. We wrote the
-placed database as DEF, turned every other routed net into a special net
+wires, and it has no option that confines it to given nets. The held-net
+scripts wrote the placed database as DEF, turned every other routed net into a special net
 with its wires as special wires, routed the rest in a session of its own
 and spliced their routing back. The first try routed the 630 changed nets
 alone and stopped at 40 markers, all shorts on M2 between a held wire and a
@@ -158,11 +159,124 @@ same router cleared the whole database in run 1. So the held special wires
 themselves seem to trouble the router (most markers were end-of-line
 keep-outs), and not the lack of free nets. That cause was not confirmed.
 
-So the stage routes the whole database, as in run 1, and the
-``nets_rerouted`` goal stays open in ``signoff/pending``. The next attempts
-are to find which rule the markers beside held wires break, and to route
-the changed nets from the routed database with its other wires kept in
-place by the router itself.
+After these tries the stage went back to routing the whole database, as in
+run 1. Run 2 below routes the changed nets on the routed database with the
+other wires kept in place by the router itself, and the held-net scripts
+were not pursued. Which rule the markers beside held wires break was not
+found.
+
+Run 2: incremental detailed route
+---------------------------------
+
+Run 1's 22,819 rerouted nets did not come from the router's normal way of
+working on a routed database. Its route first stopped in pass 0 with
+``DRT-1231 Pin transform.merge.delay_line.stages[331]$_DFF_P_/SE does not
+have access point``, and the script then destroyed that net's wires and
+called ``detailed_route`` again in the same session. That second call
+started from the state of the failed one and reported 18,256 markers after
+its first pass. Before the error, pass 0 had worked through 10% of the die
+with no marker.
+
+The router's incremental mode is what a routed database gets: a net that
+keeps its wires is left alone in the first three passes, which route only
+the nets without wires, and the later passes rip up only the nets at a
+marker. So the ECO stage now ends at the incremental global route and
+writes ``eco_placed.odb`` (``flow/eco_patch.tcl``), and
+``flow/eco_route.tcl`` routes it in a session of its own. When the router
+stops with DRT-1231, the stage destroys the wires of every net named in the
+log, writes the net names to ``eco_routed_freed.txt`` and exits with status
+3, and make runs it again in a new session, four rounds at most. The repair
+stage uses the same route stage when it changes anything, so its copy of
+the frozen route loop is gone.
+
+The cause of DRT-1231 here: the SE pin of ``SDFHx1`` has an M2 bar between
+two M1 stubs. In the start layout the wire of ``net2739`` joins the bar of
+``stages[331]`` at x = 135.657 um, while the pin's preferred access point
+is on the left-hand stub at x = 134.685 um (the same in the start database
+and after the patch). A routing window of pass 0 ends at x = 135.660 um, on
+a gcell line, and the router stops where a window holds a net's joint with
+a pin but none of the pin's access points (``initNet_term_helper`` in the
+router's source). The router's own wires always join a pin at an access
+point, so a full route never meets this. The joints of other nets can fall
+across the lines of other passes' windows, so which nets meet it is found
+only by routing. A count on the placed database found 31,926 joints on M1
+or M2 pin shapes that are not in the gcell of the pin's preferred access
+point, so freeing every net that could meet it was not an option.
+
+Run 2 ran with the scripts of ``ac9869f`` on final-2's layout in the
+working folder of run 1 (the start database is byte for byte that of the
+clean clone of ``635298a``), with 8 threads. Synthesis, comparison, cones
+and derivation ran again, since ``flow/eco_common.tcl`` changed, and gave
+the same figures. The patch stage gave the same edits as run 1: 420 cells
+in, 38 out, 630 nets to route, no start cell moved, no global-route
+overflow. The rounds of the route stage:
+
+.. list-table:: run 2, route rounds
+   :header-rows: 1
+
+   * - round
+     - nets freed before it
+     - end
+   * - 1 (make)
+     - none
+     - DRT-1231 in pass 0 on ``net2739`` (SE of
+       ``transform.merge.delay_line.stages[331]``)
+   * - 2 (make)
+     - ``net2739``
+     - DRT-1231 in pass 2 on ``net2658`` (SE of
+       ``transform.dft.cells[11].accumulator[40]``) and ``_00373_`` (SI of
+       ``output_reorder.queue_3.entry[3].data[21]``); the script of that
+       time freed only the last named, ``_00373_``
+   * - 3 (make)
+     - ``net2739``, ``_00373_``
+     - killed in pass 2, once the script had been changed to free every
+       net that a round names (``ac9869f``); ``net2658`` was then added to
+       the list, as that script would have
+   * - 4 (the stage's command, run outside make)
+     - ``net2739``, ``_00373_``, ``net2658``
+     - 0 markers, in 43 min 46 s, peak 25.0 GB
+
+Round 4, markers after each pass, and the stage's own count of the nets
+whose wire codes changed (``reports/eco_routed_rerouted.txt``):
+
+.. code-block:: text
+
+   markers after each pass: 1,322  591  568  11  0
+   ECO route markers: 0
+   ECO route: 630 changed nets and 3 freed nets routed, 396 other nets rerouted
+
+Repair on the extracted parasitics again found nothing to do
+(``RSZ-0098``, ``RSZ-0033``), and the finish stage wrote
+``eco_final.odb`` and its GDS. ``signoff run
+signoff/amalthea_ulbf_saturation.toml --only frozen,goals`` on run 2's
+layout:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 99 s
+   pass cells_added: 420 (at most 441)
+   pass cells_removed: 38 (at most 48)
+   pass nets_rerouted: 1063 (at most 1064)
+   pass cells_moved: 0 (at most 0)
+
+The run's ``goals`` check itself ends in an error there, because
+``--only`` leaves out the bench and size checks that give its other two
+items their figures. Sign-off counts 1,063 rerouted nets where the stage
+counts 633 routed and 396 others, 1,029 in all; the 34 between them were
+not traced. The goal of 1,064 is met by one net. A full sign-off of run 2
+ran beside a clean-clone run of ``make signoff`` and was stopped by the
+memory guard of the working folder at 611 s, after ``power``. Until then
+it had passed ``lock``, ``size``, ``structure``, ``design``, ``frozen``,
+``grid``, ``equiv``, ``placement``, ``lvs``, ``crossings`` and ``power``
+and written its timing runs. Timing of run 2's layout from the timing runs of the stopped full sign-off
+(its ``sta.tsv`` of each mode and corner, worst slack; TNS is 0, since no
+slack is negative):
+
+.. code-block:: text
+
+   func   SS setup +52.6  hold +23.5    TT +241.2 / +10.4    FF +296.7 / +2.5
+   shift  SS setup +774.2 hold +4.0     TT +825.0 / +5.4     FF +853.0 / +2.5
+
 
 Estimate against sign-off on the changed registers
 --------------------------------------------------
@@ -180,13 +294,25 @@ on the same D pins (its ``sta.tsv`` in ``func``):
    FF setup: 16 endpoints, sign-off minus estimate from -36.3 to -23.2 ps, mean -30.8
    FF hold:  16 endpoints, sign-off minus estimate from -0.1 to +10.8 ps, mean +5.0
 
-The global-route estimate is optimistic for setup by 45 to 70 ps at SS on
-these paths, and slightly pessimistic for hold. For the next ECO this means
-a changed path needs about 70 ps of setup slack at global route before it
-can be trusted, or it must be timed again on extracted parasitics before
-the ECO is accepted. Hold repair from the estimate errs on the safe side.
-Part of the gap may come from the neighbours that the router moved, which
-this comparison does not separate.
+The same comparison on run 2's layout, with the timing runs of the
+sign-off that was stopped after ``power`` (their ``sta.tsv`` files were
+complete for ``func`` at SS, TT and FF):
+
+.. code-block:: text
+
+   SS setup: 16 endpoints, sign-off minus estimate from -72.9 to -46.1 ps, mean -60.4
+   SS hold:  16 endpoints, sign-off minus estimate from +2.8 to +18.5 ps, mean +10.3
+   FF setup: 16 endpoints, sign-off minus estimate from -38.5 to -23.3 ps, mean -31.7
+   FF hold:  16 endpoints, sign-off minus estimate from +1.3 to +9.2 ps, mean +4.9
+
+The global-route estimate is optimistic for setup by 45 to 73 ps at SS on
+these paths, and slightly pessimistic for hold. Run 2 moved 396 other nets
+where run 1 moved 22,000, and the gap stayed the same, so it is the
+estimate's own error on these paths and not the effect of the moved
+neighbours. For the next ECO this means a changed path needs about 75 ps of
+setup slack at global route before it can be trusted, or it must be timed
+again on extracted parasitics before the ECO is accepted. Hold repair from
+the estimate errs on the safe side.
 
 Views
 -----
@@ -200,6 +326,14 @@ the outline and all 478 pins of the LEF the same as release 1.0's, the
 obstructions changed, and the Liberty tables of the ports changed by at
 most 8.7 ps at SS (setup of ``descriptor_tdata[105]``) and 4.1 ps at FF,
 because the router also rerouted port nets.
+
+On run 2's layout, ``make views`` and ``make check-views`` (run with
+``BUILD_DIR`` set to the ECO's folder and make's ``-o`` on its
+``eco_final.odb``, the command that ``make views-saturation`` runs inside)
+pass all six parts again, and ``make compare-views-saturation`` finds the
+outline and all 478 pins the same as release 1.0's, the obstructions
+changed, and the Liberty tables of the ports changed by at most 3.5 ps at
+SS and 3.2 ps at FF (both the setup of ``scan_in[7]``).
 
 Time and peak memory
 --------------------
@@ -232,9 +366,44 @@ Time and peak memory
      - 119 s
      - 2,895 MB
 
+.. list-table:: run 2, 8 threads
+   :header-rows: 1
+
+   * - step
+     - time
+     - peak memory
+   * - synthesis of the patched copy
+     - 41 s
+     - 436 MB
+   * - netlist comparison
+     - 450 s
+     - 2,414 MB
+   * - cones and derivation
+     - 14 s
+     - 480 MB
+   * - patch and incremental global route
+     - 107 s
+     - 2,585 MB
+   * - detailed route, round 4 (rounds 1 to 3 ended with DRT-1231 or were
+       stopped, see Run 2)
+     - 2,626 s
+     - 24,952 MB
+   * - finish of the routed ECO
+     - 88 s
+     - 2,896 MB
+   * - repair on extracted parasitics
+     - 88 s
+     - 2,565 MB
+   * - finish
+     - 97 s
+     - 2,896 MB
+
 Not run
 -------
 
-No ``make signoff`` has run on a clean clone with the ECO, so sign-off of
-the ECO ran without ``--record`` and ``runs/signoff.csv`` has no row for
-it. The held-net rounds never reached sign-off.
+No ``make signoff`` on a clean clone with the ECO has finished, so
+``runs/signoff.csv`` has no row for the ECO. Sign-off ran in full on run
+1's layout only, without ``--record``. On run 2's layout it ran
+``frozen`` and the goals (``--only``), and a full run was stopped after
+``power`` to keep memory for the clean-clone run. The held-net rounds never
+reached sign-off. The own scripts have not run on run 2's layout.

@@ -261,6 +261,19 @@ otherwise.
      - 81 after 13 passes, best try
      - n/a
      - n/a
+   * - saturation-2
+     - ECO scripts of ``ac9869f`` on final-2's layout after its ECO (route
+       rounds 1 to 3 by make, round 4 outside make with the same command)
+     - saturation ECO, incremental detailed route, finish; sign-off's
+       ``frozen`` and goals (``nets_rerouted`` 1,063, goal 1,064) and its
+       timing runs before the run was stopped
+     - +52.6 (sign-off timing run, SS)
+     - 0.0
+     - +2.5 / 0.0 (sign-off timing run, FF)
+     - 0
+     - 0
+     - 51,026
+     - 19,788, 59%
 
 Records of the runs that decided something:
 

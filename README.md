@@ -78,17 +78,21 @@ Open, and the figures that are estimates:
   check did not search the shift mode.
 - The ECO found nothing to repair in final-2 and changed no net. Its repair
   times each net that it changes from that net's incremental global route,
-  (39 nets in a 5 ps hold trial on final-2's routed database at `85624a7`),
-  but an ECO that adds cells has not routed clean since route-3, and the
-  router cannot be confined to the changed nets (record "Run final-2",
-  section ECO parasitics).
-- Release 1.1 (symmetric saturation, section Release) is not made. Its ECO
-  routes clean and passes every sign-off check but its own goal on rerouted
-  nets: the detailed router reroutes 22,819 nets for the 630 that the ECO
-  changes, against a goal of 1,064 (saturation ECO run 1, scripts of
-  `e459d7e`, listed in `signoff/pending`). Routing the changed nets alone,
-  with every other net held, did not come clean (81 markers at best, with
-  the held-net scripts of `86c85de`, record "Saturation ECO").
+  (39 nets in a 5 ps hold trial on final-2's routed database at `85624a7`).
+  Release 1.0's ECO script is frozen as it is. The saturation ECO's route
+  stage (`flow/eco_route.tcl`) routes 420 new cells clean on final-2's
+  layout in the router's incremental mode and moves 396 other nets
+  (saturation ECO run 2, scripts of `ac9869f`). Where a kept wire joins a
+  pin away from its access points, the router stops with DRT-1231, and the
+  stage frees the net and starts again in a new session: three nets in run
+  2, at up to 44 minutes a round (record "Saturation ECO", section Run 2).
+- Release 1.1 (symmetric saturation, section Release) is not made yet.
+  Saturation ECO run 2 reroutes 1,063 nets against the goal of 1,064 and
+  meets the other goals and `frozen` (sign-off `--only frozen,goals`), and
+  sign-off's timing runs on its layout give setup +52.6 ps at SS and hold
+  +2.5 ps at FF. Its full sign-off, the own scripts on its layout, the
+  clean-clone run with `--record`, `--release` and the `v1.1` tag have not
+  run or are not done.
 - Five mutants of sign-off's draw survive its bench, which stays at the
   ports, at LANES 4. The bench's internal checks and its `prb_count` run,
   which only the project's own RTL builds run, catch all five
@@ -175,12 +179,30 @@ unchanged, so `make` still rebuilds the 1.0 database.
 On saturation ECO run 1 (scripts of `e459d7e`, on final-2's layout rebuilt
 from a clean clone of `635298a`), sign-off passes 28 checks, among them
 equivalence with the patched RTL, the bench and gate simulations of the
-patched RTL and the ECO's netlist, and all nine items of `frozen`. Setup
-WNS is +52.7 ps at SS and hold +23.6, +10.9 and +1.4 ps in `func` at SS,
-TT and FF. The project's own scripts pass on its layout. Its one miss is
-the `nets_rerouted` goal above, so release 1.1 is not signed off, and no
-`v1.1` tag exists. The record "Saturation ECO" has the derivation, the
-runs and the slack of the changed registers against sign-off's.
+patched RTL and the ECO's netlist, and all nine items of `frozen`, and the
+project's own scripts pass on its layout. It misses the goal on rerouted
+nets (22,819), since its route retried DRT-1231 inside the failed session
+and the router then rerouted most of the die.
+
+Saturation ECO run 2 (scripts of `ac9869f`, the same start layout) routes in
+the router's incremental mode with no marker. Against its targets:
+
+| target | goal | run 2 | source |
+|---|---|---|---|
+| cells added | at most 441 (420 derived) | 420 | sign-off `--only frozen,goals` |
+| cells removed | at most 48 (32 derived) | 38 (32 gates and 6 hold delay cells that served only them) | sign-off `--only frozen,goals` |
+| cells moved | 0 | 0 | sign-off `--only frozen,goals` |
+| nets rerouted | at most 1,064 (644 derived) | 1,063 | sign-off `--only frozen,goals` |
+| frozen ports, pins, pin order, outline, clock tree, placement, M8, M9 | unchanged | 9 of 9 items pass | sign-off `--only frozen,goals` |
+| global-route overflow, router markers | none | 0, 0 (markers after each pass 1,322, 591, 568, 11, 0) | route stage log |
+| setup at SS, hold at SS, TT and FF | at least 0 | setup +52.6 ps at SS; hold `func` +23.5, +10.4, +2.5 ps; `shift` +4.0, +5.4, +2.5 ps | sign-off's timing runs of a sign-off stopped after `power` |
+| views | LEF and pins of 1.0 | outline and 478 pins the same; port timing within 3.5 ps at SS and 3.2 ps at FF | `make check-views`, `make compare-views-saturation` |
+
+Release 1.1 is therefore not signed off yet, and no `v1.1` tag exists: the
+full sign-off and the own scripts have not passed on this layout, and no
+clean-clone `make signoff SIGNOFF_FLAGS=--record` with the ECO has
+finished. The record "Saturation ECO" has the derivation, both runs, the
+route rounds and the slack of the changed registers against sign-off's.
 
 ## Using the repository
 
