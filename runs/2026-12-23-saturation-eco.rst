@@ -278,6 +278,29 @@ slack is negative):
    shift  SS setup +774.2 hold +4.0     TT +825.0 / +5.4     FF +853.0 / +2.5
 
 
+Run saturation-clean: clean clone
+---------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a clean clone at
+``e4f2a2d``. Its release 1.0 stages had been built in that clone first, from
+an empty build folder, at ``2de5747`` (``make eco``); the commits between
+change only ECO files and ``signoff/pending``. Release 1.0's sign-off ended
+in ``SIGNOFF PASS amalthea_ulbf: 28 passed`` with the 16 figures of
+``runs/signoff.csv`` unchanged, and its own scripts in ``own checks
+passed: scan-shift reset-x clock-tree vt-share fanout latency``. The ECO
+stages gave run 2's result again: the route stage freed ``net2739`` after
+round 1 and ``net2658`` and ``_00373_`` after round 2, and round 3 ended
+with 0 markers after 1,322, 591, 568, 11 and 0 per pass, with 396 other
+nets rerouted (5,601 s for the three rounds, peak 25.6 GB). The ECO's
+sign-off ended in ``SIGNOFF PASS amalthea_ulbf_saturation: 29 passed;
+not applicable: antenna, rebuilt, levels, faults, record``. Its goals:
+``prb_lane_cycles`` 384 (at most 384), ``die_area_um2`` 35,139 (at most
+35,715), ``cells_added`` 420, ``cells_removed`` 38, ``nets_rerouted``
+1,063, ``cells_moved`` 0. Its timing equals that of run 2's timing runs
+above (setup +52.6 ps at SS, hold +2.5 ps at FF). ``runs/signoff.csv``
+holds the 16 figures that it recorded. The ECO's own scripts had not ended
+when this record was written.
+
 Estimate against sign-off on the changed registers
 --------------------------------------------------
 
@@ -401,9 +424,8 @@ Time and peak memory
 Not run
 -------
 
-No ``make signoff`` on a clean clone with the ECO has finished, so
-``runs/signoff.csv`` has no row for the ECO. Sign-off ran in full on run
-1's layout only, without ``--record``. On run 2's layout it ran
-``frozen`` and the goals (``--only``), and a full run was stopped after
-``power`` to keep memory for the clean-clone run. The held-net rounds never
-reached sign-off. The own scripts have not run on run 2's layout.
+The own scripts on the ECO's layout of run saturation-clean had not ended
+when this record was written, and no ``signoff run --release`` has run on
+the ECO's configuration. On run 2's own layout, sign-off ran ``frozen`` and
+the goals (``--only``), and a full run was stopped after ``power``. The
+held-net rounds never reached sign-off.

@@ -274,6 +274,19 @@ otherwise.
      - 0
      - 51,026
      - 19,788, 59%
+   * - saturation-clean
+     - ``e4f2a2d`` (clean clone; its 1.0 stages built there first at
+       ``2de5747`` from an empty build folder)
+     - ``make signoff SIGNOFF_FLAGS=--record``: release 1.0's sign-off
+       (28 passed) and own scripts, the saturation ECO from synthesis to
+       GDS, its sign-off (29 passed)
+     - +52.6 (sign-off, SS)
+     - 0.0
+     - +2.5 / 0.0 (sign-off, FF)
+     - 0
+     - 0
+     - 46,844 placed
+     - 19,788, 59%
 
 Records of the runs that decided something:
 

@@ -86,13 +86,11 @@ Open, and the figures that are estimates:
   pin away from its access points, the router stops with DRT-1231, and the
   stage frees the net and starts again in a new session: three nets in run
   2, at up to 44 minutes a round (record "Saturation ECO", section Run 2).
-- Release 1.1 (symmetric saturation, section Release) is not made yet.
-  Saturation ECO run 2 reroutes 1,063 nets against the goal of 1,064 and
-  meets the other goals and `frozen` (sign-off `--only frozen,goals`), and
-  sign-off's timing runs on its layout give setup +52.6 ps at SS and hold
-  +2.5 ps at FF. Its full sign-off, the own scripts on its layout, the
-  clean-clone run with `--record`, `--release` and the `v1.1` tag have not
-  run or are not done.
+- Release 1.1 (symmetric saturation, section Release) is not released yet.
+  The clean-clone run saturation-clean (`e4f2a2d`) ends in `SIGNOFF PASS
+  amalthea_ulbf_saturation: 29 passed`, with 1,063 nets rerouted against
+  the goal of 1,064. The own scripts on the ECO's layout, `signoff run
+  --release` on its configuration and the `v1.1` tag are not done.
 - Five mutants of sign-off's draw survive its bench, which stays at the
   ports, at LANES 4. The bench's internal checks and its `prb_count` run,
   which only the project's own RTL builds run, catch all five
@@ -185,24 +183,34 @@ nets (22,819), since its route retried DRT-1231 inside the failed session
 and the router then rerouted most of the die.
 
 Saturation ECO run 2 (scripts of `ac9869f`, the same start layout) routes in
-the router's incremental mode with no marker. Against its targets:
+the router's incremental mode with no marker. The run saturation-clean,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone at
+`e4f2a2d` (its 1.0 stages built there first from an empty build folder at
+`2de5747`; the commits between change only ECO files and the pending
+list), rebuilt the ECO with the same route result and ended in `SIGNOFF
+PASS amalthea_ulbf: 28 passed`, `own checks passed: scan-shift reset-x
+clock-tree vt-share fanout latency` and `SIGNOFF PASS
+amalthea_ulbf_saturation: 29 passed`. Its figures for the ECO are in
+`runs/signoff.csv`. Against the ECO's targets:
 
-| target | goal | run 2 | source |
+| target | goal | measured | run |
 |---|---|---|---|
-| cells added | at most 441 (420 derived) | 420 | sign-off `--only frozen,goals` |
-| cells removed | at most 48 (32 derived) | 38 (32 gates and 6 hold delay cells that served only them) | sign-off `--only frozen,goals` |
-| cells moved | 0 | 0 | sign-off `--only frozen,goals` |
-| nets rerouted | at most 1,064 (644 derived) | 1,063 | sign-off `--only frozen,goals` |
-| frozen ports, pins, pin order, outline, clock tree, placement, M8, M9 | unchanged | 9 of 9 items pass | sign-off `--only frozen,goals` |
-| global-route overflow, router markers | none | 0, 0 (markers after each pass 1,322, 591, 568, 11, 0) | route stage log |
-| setup at SS, hold at SS, TT and FF | at least 0 | setup +52.6 ps at SS; hold `func` +23.5, +10.4, +2.5 ps; `shift` +4.0, +5.4, +2.5 ps | sign-off's timing runs of a sign-off stopped after `power` |
-| views | LEF and pins of 1.0 | outline and 478 pins the same; port timing within 3.5 ps at SS and 3.2 ps at FF | `make check-views`, `make compare-views-saturation` |
+| cells added | at most 441 (420 derived) | 420 | saturation-clean (`e4f2a2d`), sign-off; the same in run 2 (`ac9869f`) |
+| cells removed | at most 48 (32 derived) | 38 (32 gates and 6 hold delay cells that served only them) | saturation-clean (`e4f2a2d`), sign-off |
+| cells moved | 0 | 0 | saturation-clean (`e4f2a2d`), sign-off |
+| nets rerouted | at most 1,064 (644 derived) | 1,063 | saturation-clean (`e4f2a2d`), sign-off; the same in run 2 (`ac9869f`) |
+| frozen ports, pins, pin order, outline, clock tree, placement, M8, M9 | unchanged | 9 of 9 items pass | saturation-clean (`e4f2a2d`), sign-off |
+| global-route overflow, router markers | none | 0, 0 (markers after each pass 1,322, 591, 568, 11, 0) | saturation-clean (`e4f2a2d`), route stage log; the same in run 2 (`ac9869f`) |
+| route rounds, time | none stated | 3 rounds (DRT-1231 freed `net2739`, then `net2658` and `_00373_`), 5,601 s, peak 25.6 GB | saturation-clean (`e4f2a2d`), route stage |
+| setup at SS, hold at SS, TT and FF | at least 0 | setup +52.6 ps at SS, TNS 0; hold `func` +23.5, +10.4, +2.5 ps; `shift` +4.0, +5.4, +2.5 ps | saturation-clean (`e4f2a2d`), sign-off |
+| views | LEF and pins of 1.0 | outline and 478 pins the same; port timing within 3.5 ps at SS and 3.2 ps at FF | run 2 (`ac9869f`), `make check-views`, `make compare-views-saturation` |
 
-Release 1.1 is therefore not signed off yet, and no `v1.1` tag exists: the
-full sign-off and the own scripts have not passed on this layout, and no
-clean-clone `make signoff SIGNOFF_FLAGS=--record` with the ECO has
-finished. The record "Saturation ECO" has the derivation, both runs, the
-route rounds and the slack of the changed registers against sign-off's.
+The own scripts on the ECO's layout (`make own-checks-saturation`, part of
+that run) had not ended when this was written, and no `signoff run
+--release` has run on the ECO's configuration, so release 1.1 is not
+released yet and no `v1.1` tag exists. The record "Saturation ECO" has the
+derivation, both runs, the route rounds and the slack of the changed
+registers against sign-off's.
 
 ## Using the repository
 
