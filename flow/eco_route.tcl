@@ -42,12 +42,34 @@ foreach net [$block getNets] {
     dict set before [$net getName] [wiring $net]
 }
 
-# Nets freed after DRT-1231 in earlier rounds
+# Nets freed after DRT-1231 in earlier rounds of this run, and the nets of
+# ECO_ROUTE_KNOWN (optional): the nets that earlier runs of the same ECO on
+# the same start layout freed, which this run then frees before its first
+# round. Its lines are net names; lines that start with # are comments.
 set freed_file $build_dir/${target_name}_freed.txt
 set freed {}
+if {[info exists ::env(ECO_ROUTE_KNOWN)] && $::env(ECO_ROUTE_KNOWN) ne ""} {
+    set channel [open $::env(ECO_ROUTE_KNOWN)]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set net [$block findNet $line]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            error "known DRT-1231 net $line is not a signal net of the database"
+        }
+        if {$line ni $freed} {
+            lappend freed $line
+        }
+    }
+    close $channel
+}
 if {[file exists $freed_file]} {
     set channel [open $freed_file]
-    set freed [split [string trim [read $channel]] \n]
+    foreach name [split [string trim [read $channel]] \n] {
+        if {$name ni $freed} {
+            lappend freed $name
+        }
+    }
     close $channel
 }
 foreach name $freed {
@@ -59,7 +81,7 @@ foreach name $freed {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    puts "ECO route: wires of $name destroyed after DRT-1231"
+    puts "ECO route: wires of $name destroyed (DRT-1231 on it in this or an earlier run)"
 }
 
 # Detailed route

@@ -9,6 +9,9 @@ ECO_SOURCE := $(ECO_DIR)/source
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_REPORTS := $(ECO_DIR)/reports
+# Nets on which the saturation ECO's route stopped with DRT-1231 in earlier
+# runs on release 1.0's layout (generated, see the file's head)
+ECO_ROUTE_KNOWN := eco/$(ECO_NAME)_route_freed.txt
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(shell sed -n 's|^+++ b/\(rtl/[^ \t]*\).*|\1|p' $(ECO_PATCH)))
 ECO_DESIGN_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
 ECO_ENV := BUILD_DIR=$(ECO_DIR) ECO_NAME=$(ECO_NAME) ECO_START_DIR=$(BUILD_DIR) \
@@ -72,12 +75,12 @@ eco-cones: $(ECO_DIR)/cones.tcl
 
 # Patch, route, repair and finish on the start layout
 $(ECO_STAMPS)/patch.sum: $(BUILD_DIR)/eco_final.odb $(ECO_DIR)/cones.tcl FORCE
-	$(call eco_stamp,$(filter-out FORCE,$^) $(BUILD_DIR)/eco_final.spef flow/eco_patch.tcl flow/eco_route.tcl flow/eco_repair.tcl flow/eco_common.tcl flow/spef_without.py \
+	$(call eco_stamp,$(filter-out FORCE,$^) $(BUILD_DIR)/eco_final.spef flow/eco_patch.tcl flow/eco_route.tcl $(ECO_ROUTE_KNOWN) flow/eco_repair.tcl flow/eco_common.tcl flow/spef_without.py \
 		flow/finish.tcl flow/stream_gds.py flow/routed_common.tcl $(LATE),Placement|Corners|Clock tree|Routing layers|Global routing|Detailed routing|ECO|Finishing)
 
 $(ECO_DIR)/eco_final.odb: $(ECO_STAMPS)/patch.sum
 	$(call eco_run,patch,$(ECO_ENV) $(OPENROAD) flow/eco_patch.tcl)
-	$(call eco_run,route,$(call eco_route,eco_placed,eco_routed,$(ECO_REPORTS)/eco_changed_nets.txt))
+	$(call eco_run,route,$(call eco_route,eco_placed,eco_routed,$(ECO_REPORTS)/eco_changed_nets.txt,$(ECO_ROUTE_KNOWN)))
 	$(call eco_run,routed_finish,$(ECO_ENV) FINISH_SOURCE=$(ECO_DIR)/eco_routed.odb FINISH_NAME=routed $(OPENROAD) flow/finish.tcl)
 	$(call eco_run,repair,$(ECO_ENV) ECO_REPAIR_SOURCE=routed $(OPENROAD) flow/eco_repair.tcl)
 	@if [ -f $(ECO_DIR)/eco_repaired.odb ]; then $(MAKE) --no-print-directory eco-repair-route; fi
@@ -88,8 +91,9 @@ eco-patch eco-saturation: $(ECO_DIR)/eco_final.odb
 
 # Detailed route of an edited database (1) into another (2), of the nets
 # listed in (3); again in a new session after each DRT-1231 (exit status 3
-# of flow/eco_route.tcl), four rounds at most
-eco_route = for round in 1 2 3 4; do $(ECO_ENV) ECO_ROUTE_SOURCE=$(1) ECO_ROUTE_TARGET=$(2) ECO_ROUTE_NETS=$(3) \
+# of flow/eco_route.tcl), four rounds at most. (4) optionally lists the nets
+# that earlier runs freed after DRT-1231, freed here before the first round.
+eco_route = for round in 1 2 3 4; do $(ECO_ENV) ECO_ROUTE_SOURCE=$(1) ECO_ROUTE_TARGET=$(2) ECO_ROUTE_NETS=$(3) ECO_ROUTE_KNOWN=$(4) \
 	ECO_ROUTE_ROUND=$$round $(OPENROAD) flow/eco_route.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; done; \
 	echo "ECO route: DRT-1231 in four rounds"; exit 1
 
