@@ -593,5 +593,8 @@ router also rerouted port nets. On saturation ECO run 2 (ECO scripts of
 ``ac9869f``, the same view scripts), whose router kept all but 396 of the
 nets that the ECO did not change, the LEF again has the same outline and
 the same 478 pins, and the port timing moved by at most 3.5 ps at SS and
-3.2 ps at FF (the setup of ``scan_in[7]``). The chip must still time with
-the 1.1 models. Release 1.1 is not made yet (README, section Release).
+3.2 ps at FF (the setup of ``scan_in[7]``). The views of run release-1.1,
+on which release 1.1 rests (ECO scripts of ``0d6da48``), give the same
+comparison: the same outline and 478 pins, and port timing within 3.5 ps
+at SS and 3.2 ps at FF. The chip must still time with the 1.1 models
+(README, section Release 1.1).

@@ -10,7 +10,9 @@ ECO stage ran (``make eco-saturation``) with the scripts of ``e459d7e``
 scripts of ``86c85de``, since removed). Sign-off ran on run 1's layout,
 which passes every check but the ECO's own goal on rerouted nets. Run 2
 (scripts of ``ac9869f``, section Run 2) routes in the router's incremental
-mode and reroutes 1,063 nets against the goal of 1,064.
+mode and reroutes 1,063 nets against the goal of 1,064. Release 1.1 rests
+on run release-1.1 (section Run release-1.1), a clean clone with the
+release bars.
 
 Derivation before the run
 -------------------------
@@ -301,6 +303,114 @@ above (setup +52.6 ps at SS, hold +2.5 ps at FF). ``runs/signoff.csv``
 holds the 16 figures that it recorded. The ECO's own scripts had not ended
 when this record was written.
 
+Run release-1.1: clean clone with the release bars
+--------------------------------------------------
+
+The build folder of run saturation-clean was lost with its machine, so
+release 1.1 rests on a run of its own. ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` started in a clean clone of ``ece5099`` with an
+empty build folder. It built release 1.0's stages, and the ECO's synthesis,
+comparison, cones and derivation beside them. Once release 1.0's
+``eco_final.odb`` was written, that make was stopped, the clone moved to
+``0d6da48`` (which changes only the ECO's route stage and adds
+``eco/saturation_route_freed.txt``), and ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` went on in the same folder. Release 1.0's stages
+were not run again, since no input of theirs changed. The machine was
+slower than that of the earlier runs: release 1.0's detailed route took
+8,275 s here against 4,056 s in final-2, and the netlist comparison 843 s
+against 450 s.
+
+The route stage freed the three nets that runs saturation-2 and
+saturation-clean had found with DRT-1231 (``net2739``, ``net2658``,
+``_00373_``) before its first round, and that round routed with no marker:
+
+.. code-block:: text
+
+   ECO route: wires of net2739 destroyed (DRT-1231 on it in this or an earlier run)
+   ECO route: wires of net2658 destroyed (DRT-1231 on it in this or an earlier run)
+   ECO route: wires of _00373_ destroyed (DRT-1231 on it in this or an earlier run)
+   markers after each pass: 1,322  591  568  11  0
+   ECO route markers: 0
+   ECO route: 630 changed nets and 3 freed nets routed, 396 other nets rerouted
+
+These are the markers and counts of run saturation-clean's third round.
+One round took 5,561 s (peak 25.1 GB) on this machine, beside release
+1.0's sign-off, its own scripts and a CI run, where saturation-clean took
+5,601 s for three rounds on the faster one. Repair on the extracted
+parasitics found nothing to do (``ECO repair nets to route again: 0``).
+
+.. list-table:: run release-1.1, ECO stages, 8 threads
+   :header-rows: 1
+
+   * - step
+     - time
+     - peak memory
+   * - synthesis of the patched copy
+     - 86 s
+     - 452 MB
+   * - netlist comparison
+     - 843 s
+     - 2,415 MB
+   * - cones and derivation
+     - 26 s
+     - 480 MB
+   * - patch and incremental global route
+     - 267 s
+     - 2,581 MB
+   * - detailed route, one round
+     - 5,561 s
+     - 25,094 MB
+   * - finish of the routed ECO
+     - 247 s
+     - 2,896 MB
+   * - repair on extracted parasitics
+     - 221 s
+     - 2,565 MB
+   * - finish
+     - 200 s
+     - 2,896 MB
+
+Release 1.0's sign-off with the release bars ended in ``SIGNOFF PASS
+amalthea_ulbf: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, its ``record`` check finding the run's 18 figures within
+tolerance of ``runs/signoff.csv``, and its own scripts in ``own checks
+passed: scan-shift reset-x clock-tree vt-share fanout latency``.
+
+The ECO's sign-off with the release bars ended in ``SIGNOFF PASS
+amalthea_ulbf_saturation: 30 passed; not applicable: antenna, rebuilt,
+levels, faults``. Its ``record`` check found the run's figures within
+tolerance of the rows that run saturation-clean recorded, and its figures
+equal that run's: ``cells_added`` 420, ``cells_removed`` 38,
+``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 1,063,
+``prb_lane_cycles`` 384, 46,844 placed cells, 0 router markers, 0 DRC
+markers on the sampled windows, setup +52.6 ps at SS, hold in ``func``
++23.5, +10.4 and +2.5 ps and in ``shift`` +4.0, +5.4 and +2.5 ps at SS,
+TT and FF, IR drop 2.47% and power 123.9 mW (both estimates). The ECO's
+own scripts: ``own checks passed: scan-shift reset-x clock-tree vt-share fanout latency`` (13 cycles for every RE on the ECO's netlist and on the patched RTL).
+
+``flow/eco_slack_compare.py`` on this run's estimate and sign-off gives
+run 2's lines again (SS setup -72.9 to -46.1 ps, mean -60.4; FF hold +1.3
+to +9.2 ps), as the layout is the same.
+
+``make views`` on release 1.0's layout and the views of the ECO's layout
+(``make views`` with ``BUILD_DIR`` set to the ECO's folder and make's
+``-o`` on its ``eco_final.odb``, the command inside ``make
+views-saturation``) ran in the same folder. ``make
+compare-views-saturation``:
+
+.. code-block:: text
+
+   LEF: 478 pins, size SIZE 209.574 BY 167.67 ;, obstructions differ
+   amalthea_ulbf_ss.lib: 2552 timing tables, largest difference 3.47738 in ('scan_in[7]', 'clk', 'setup_rising', 'max', 'fall_constraint', 0)
+   amalthea_ulbf_ff.lib: 2552 timing tables, largest difference 3.17749 in ('scan_in[7]', 'clk', 'setup_rising', 'max', 'fall_constraint', 0)
+   views match: outline and pins the same
+
+``make check-views`` on the ECO's views (the command inside ``make
+check-views-saturation``) ended in ``view checks passed: check-views-lef
+check-views-gds check-views-netlist check-views-liberty check-views-sdc
+check-views-chip``. The part of ``make signoff`` run at ``0d6da48`` took
+159 min 47 s.
+
 Estimate against sign-off on the changed registers
 --------------------------------------------------
 
@@ -425,7 +535,10 @@ Not run
 -------
 
 The own scripts on the ECO's layout of run saturation-clean had not ended
-when this record was written, and no ``signoff run --release`` has run on
-the ECO's configuration. On run 2's own layout, sign-off ran ``frozen`` and
-the goals (``--only``), and a full run was stopped after ``power``. The
-held-net rounds never reached sign-off.
+when its machine was lost; run release-1.1 ran them. On run 2's own
+layout, sign-off ran ``frozen`` and the goals (``--only``), and a full run
+was stopped after ``power``. The held-net rounds never reached sign-off.
+Run release-1.1 did not record: its figures were checked against run
+saturation-clean's rows by the ``record`` check of the release bars. The
+34 nets between sign-off's 1,063 rerouted nets and the route stage's own
+count of 1,029 were not traced.

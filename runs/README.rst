@@ -287,6 +287,20 @@ otherwise.
      - 0
      - 46,844 placed
      - 19,788, 59%
+   * - release-1.1
+     - clean clone: release 1.0's stages at ``ece5099`` from an empty
+       build folder, the rest at ``0d6da48``
+     - ``make signoff SIGNOFF_FLAGS=--release``: release 1.0's sign-off
+       (29 passed) and own scripts, the saturation ECO from synthesis to
+       GDS with one route round, its sign-off (30 passed) and own scripts;
+       views of both layouts
+     - +52.6 (sign-off, SS)
+     - 0.0
+     - +2.5 / 0.0 (sign-off, FF)
+     - 0
+     - 0
+     - 46,844 placed
+     - 19,788, 59%
 
 Records of the runs that decided something:
 
@@ -312,8 +326,9 @@ Records of the runs that decided something:
   ECO's parasitics, the LANES 3 run and the view checks.
 - ``2026-12-23-saturation-eco.rst``: release 1.1's saturation change as a
   functional ECO on final-2's layout, its derivation, run 1 with sign-off,
-  the tries at routing the changed nets alone, and the slack estimate of
-  the changed registers against sign-off's.
+  the tries at routing the changed nets alone, runs 2, saturation-clean
+  and release-1.1, and the slack estimate of the changed registers
+  against sign-off's.
 
 ``place.png`` is the placed layout of place-4, and ``route.png`` the routed
 layout of run final-2, as the finish stage draws it

@@ -20,6 +20,9 @@ antenna rules), and the project's own scripts pass: scan shift through all
 16 chains, four-state reset, clock tree, SLVT share, register fanout and
 transform latency, with the floorplan check on its placed database. The
 block is signed off, and release 1.0 rests on this run (section Release).
+Release 1.1 changes one rule, the symmetric saturation of layer samples, as
+a functional ECO on that layout, and rests on run release-1.1 (section
+Release 1.1).
 
 ## Targets and results
 
@@ -86,11 +89,15 @@ Open, and the figures that are estimates:
   pin away from its access points, the router stops with DRT-1231, and the
   stage frees the net and starts again in a new session: three nets in run
   2, at up to 44 minutes a round (record "Saturation ECO", section Run 2).
-- Release 1.1 (symmetric saturation, section Release) is not released yet.
-  The clean-clone run saturation-clean (`e4f2a2d`) ends in `SIGNOFF PASS
-  amalthea_ulbf_saturation: 29 passed`, with 1,063 nets rerouted against
-  the goal of 1,064. The own scripts on the ECO's layout, `signoff run
-  --release` on its configuration and the `v1.1` tag are not done.
+- Release 1.1's ECO passes its goal on rerouted nets by one net (1,063
+  against 1,064, runs saturation-clean and release-1.1). The stage's own
+  count is 1,029 (630 changed, 3 freed and 396 other nets), and the 34
+  between the two were not traced. The ECO's patch cuts cones only at
+  flops, so each sample gets a whole rounding incrementer (420 cells;
+  reusing internal nets of the start netlist by function was not tried). DRT-1231 is found only by routing, at
+  up to 44 minutes a round; the three nets that earlier runs found are
+  freed before the first round (`eco/saturation_route_freed.txt`), and a
+  new layout or a new ECO finds its own.
 - Five mutants of sign-off's draw survive its bench, which stays at the
   ports, at LANES 4. The bench's internal checks and its `prb_count` run,
   which only the project's own RTL builds run, catch all five
@@ -152,14 +159,15 @@ The views land in `build/amalthea_ulbf/views/`: `amalthea_ulbf.gds`,
 [specification](doc/specification.rst) and the model under `model/` go with
 them.
 
-### Release 1.1, in progress
+### Release 1.1
 
-Release 1.1 changes one rule. Layer samples saturate symmetrically to
-[-32767, 32767], so that a stage downstream can negate any sample, and
--32768 never leaves the block. Ports, port timing, latency, throughput,
-the ring and the scan chains stay as in 1.0. The change is a functional
-ECO on release 1.0's layout, and release 1.0's RTL and scripts are
-unchanged, so `make` still rebuilds the 1.0 database.
+Release 1.1 is the commit tagged `v1.1`. It changes one rule.
+Layer samples saturate symmetrically to [-32767, 32767], so that a stage
+downstream can negate any sample, and -32768 never leaves the block. Ports,
+port timing, latency, throughput, the ring and the scan chains stay as in
+1.0. The change is a functional ECO on release 1.0's layout, and release
+1.0's RTL and scripts are unchanged, so `make` still rebuilds the 1.0
+database, and `make signoff` builds and signs off both releases.
 
 - `eco/saturation.patch` changes the rounding unit and the bench. make
   applies it to a copy of `rtl/` and `tb/` (`make eco-source`), and the
@@ -168,49 +176,69 @@ unchanged, so `make` still rebuilds the 1.0 database.
   finds the flops whose next state changed by proving the two netlists'
   states equal (16 flops, bit 0 of each sample in the merge stage), writes
   the patched cones with the expected changes, and patches release 1.0's
-  layout after its ECO: 420 gates in, 38 out, no start cell moved.
+  layout after its ECO: 420 gates in, 38 out, no start cell moved. Its
+  route stage routes in the router's incremental mode and frees a net's
+  wires after DRT-1231; the three nets that earlier runs freed are listed
+  in `eco/saturation_route_freed.txt` and freed before the first round.
 - `signoff/amalthea_ulbf_saturation.toml` judges it, with a `[frozen]`
   table on the 1.0 layout and goals on the cells and nets changed.
   `make signoff` runs release 1.0's sign-off and own checks, then the
   ECO's.
 
-On saturation ECO run 1 (scripts of `e459d7e`, on final-2's layout rebuilt
-from a clean clone of `635298a`), sign-off passes 28 checks, among them
-equivalence with the patched RTL, the bench and gate simulations of the
-patched RTL and the ECO's netlist, and all nine items of `frozen`, and the
-project's own scripts pass on its layout. It misses the goal on rerouted
-nets (22,819), since its route retried DRT-1231 inside the failed session
-and the router then rerouted most of the die.
+Release 1.1 rests on run release-1.1: `make signoff THREADS=8` in a clean
+clone with an empty build folder, which built release 1.0's stages at
+`ece5099` and, from release 1.0's final layout on, ran at `0d6da48` with
+`SIGNOFF_FLAGS=--release` (the commits between change only the ECO's route
+stage). Both sign-offs ran with the release bars and nothing open:
 
-Saturation ECO run 2 (scripts of `ac9869f`, the same start layout) routes in
-the router's incremental mode with no marker. The run saturation-clean,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone at
-`e4f2a2d` (its 1.0 stages built there first from an empty build folder at
-`2de5747`; the commits between change only ECO files and the pending
-list), rebuilt the ECO with the same route result and ended in `SIGNOFF
-PASS amalthea_ulbf: 28 passed`, `own checks passed: scan-shift reset-x
-clock-tree vt-share fanout latency` and `SIGNOFF PASS
-amalthea_ulbf_saturation: 29 passed`. Its figures for the ECO are in
-`runs/signoff.csv`. Against the ECO's targets:
+- `SIGNOFF PASS amalthea_ulbf: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults`, and `own checks passed: scan-shift reset-x
+  clock-tree vt-share fanout latency` on release 1.0's layout;
+- `SIGNOFF PASS amalthea_ulbf_saturation: 30 passed; not applicable:
+  antenna, rebuilt, levels, faults`, and `own checks passed: scan-shift reset-x clock-tree
+  vt-share fanout latency` on the ECO's layout.
+
+Release 1.0's part of that run shows that the 1.0 database still builds
+from this checkout: its stages ran from an empty build folder, and its
+`record` check found final-2's figures. Each `record` check found the run's figures within tolerance of
+`runs/signoff.csv`, whose release 1.1 rows `make signoff
+SIGNOFF_FLAGS=--record` wrote in run saturation-clean, a clean clone at
+`e4f2a2d` that rebuilt the same ECO and passed both sign-offs (its own
+scripts on the ECO's layout had not ended when its machine was lost).
+Against the ECO's targets:
 
 | target | goal | measured | run |
 |---|---|---|---|
-| cells added | at most 441 (420 derived) | 420 | saturation-clean (`e4f2a2d`), sign-off; the same in run 2 (`ac9869f`) |
-| cells removed | at most 48 (32 derived) | 38 (32 gates and 6 hold delay cells that served only them) | saturation-clean (`e4f2a2d`), sign-off |
-| cells moved | 0 | 0 | saturation-clean (`e4f2a2d`), sign-off |
-| nets rerouted | at most 1,064 (644 derived) | 1,063 | saturation-clean (`e4f2a2d`), sign-off; the same in run 2 (`ac9869f`) |
-| frozen ports, pins, pin order, outline, clock tree, placement, M8, M9 | unchanged | 9 of 9 items pass | saturation-clean (`e4f2a2d`), sign-off |
-| global-route overflow, router markers | none | 0, 0 (markers after each pass 1,322, 591, 568, 11, 0) | saturation-clean (`e4f2a2d`), route stage log; the same in run 2 (`ac9869f`) |
-| route rounds, time | none stated | 3 rounds (DRT-1231 freed `net2739`, then `net2658` and `_00373_`), 5,601 s, peak 25.6 GB | saturation-clean (`e4f2a2d`), route stage |
-| setup at SS, hold at SS, TT and FF | at least 0 | setup +52.6 ps at SS, TNS 0; hold `func` +23.5, +10.4, +2.5 ps; `shift` +4.0, +5.4, +2.5 ps | saturation-clean (`e4f2a2d`), sign-off |
-| views | LEF and pins of 1.0 | outline and 478 pins the same; port timing within 3.5 ps at SS and 3.2 ps at FF | run 2 (`ac9869f`), `make check-views`, `make compare-views-saturation` |
+| cells added | at most 441 (420 derived) | 420 | release-1.1 (`0d6da48`), sign-off; the same in saturation-clean (`e4f2a2d`) |
+| cells removed | at most 48 (32 derived) | 38 (32 gates and 6 hold delay cells that served only them) | release-1.1 (`0d6da48`), sign-off |
+| cells moved | 0 | 0 | release-1.1 (`0d6da48`), sign-off |
+| nets rerouted | at most 1,064 (644 derived) | 1,063 | release-1.1 (`0d6da48`), sign-off; 1,063 in saturation-clean (`e4f2a2d`) |
+| frozen ports, pins, pin order, outline, clock tree, placement, M8, M9 | unchanged | 9 of 9 items pass | release-1.1 (`0d6da48`), sign-off |
+| global-route overflow, router markers | none | 0, 0 (markers after each pass 1,322, 591, 568, 11, 0) | release-1.1 (`0d6da48`), route stage log; the same in saturation-clean (`e4f2a2d`) |
+| route rounds, time | none stated | 1 round with the three known nets freed first, 5,561 s, peak 25.1 GB, on a machine about twice as slow as saturation-clean's (3 rounds, 5,601 s) | release-1.1 (`0d6da48`), route stage |
+| setup at SS, hold at SS, TT and FF | at least 0 | setup +52.6 ps at SS, TNS 0; hold `func` +23.5, +10.4, +2.5 ps; `shift` +4.0, +5.4, +2.5 ps | release-1.1 (`0d6da48`), sign-off |
+| views | LEF and pins of 1.0 | outline and 478 pins the same; port timing within 3.5 ps at SS and 3.2 ps at FF (setup of `scan_in[7]`); `make check-views` passes all six parts | release-1.1 (`0d6da48`), `make views` and `make views-saturation` (as its inner command), `make check-views-saturation` (as its inner command), `make compare-views-saturation` |
 
-The own scripts on the ECO's layout (`make own-checks-saturation`, part of
-that run) had not ended when this was written, and no `signoff run
---release` has run on the ECO's configuration, so release 1.1 is not
-released yet and no `v1.1` tag exists. The record "Saturation ECO" has the
-derivation, both runs, the route rounds and the slack of the changed
-registers against sign-off's.
+On the 16 changed registers, sign-off's extracted slack is 46 to 73 ps
+below the ECO's own estimate from the incremental global route for setup
+at SS (mean 60 ps), and 3 to 19 ps above it for hold at SS: a changed path
+of the next ECO needs about 75 ps of setup slack at global route, or
+timing on extracted parasitics, before it is accepted (release-1.1,
+`flow/eco_slack_compare.py`; run 2 gave the same lines).
+
+To build release 1.1 and its views from a clean checkout:
+
+```sh
+make signoff THREADS=8
+make views
+make views-saturation
+make check-views-saturation
+make compare-views-saturation
+```
+
+What stays open for release 1.1 is in section What is closed and what is
+open. The record "Saturation ECO" has the derivation, every run, the route
+rounds and the slack of the changed registers against sign-off's.
 
 ## Using the repository
 
