@@ -115,6 +115,12 @@ own-checks-saturation: eco-source
 	    CHECK_RTL="$(ECO_RTL)" RESET_X_RUN=build/checks/$(ECO_NAME)_reset_x \
 	    LATENCY_RTL_RUN=build/checks/$(ECO_NAME)_latency_rtl
 
+# Picture of the ECO's layout with its added cells
+.PHONY: eco-image
+eco-image:
+	$(ECO_ENV) $(OPENROAD) flow/eco_image.tcl
+	$(PYTHON_EXE) flow/place_image.py $(ECO_REPORTS)/eco_shapes.txt $(ECO_REPORTS)/eco.png
+
 # Views of the ECO layout, beside its own build, and their comparison with
 # release 1.0's. The start layout's scan order serves, as the ECO moves no
 # flop.

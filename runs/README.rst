@@ -333,6 +333,12 @@ Records of the runs that decided something:
 ``place.png`` is the placed layout of place-4, and ``route.png`` the routed
 layout of run final-2, as the finish stage draws it
 (``flow/stream_gds.py``), reduced to 800 pixels wide with ImageMagick's
-``convert -resize 800x -colors 96``. ``signoff.csv`` holds the figures that
+``convert -resize 800x -colors 96``. ``route_saturation.png`` is the
+layout of run release-1.1 after the saturation ECO, drawn on that run's
+layout by ``make eco-image`` (``flow/eco_image.tcl`` and
+``flow/place_image.py``) and reduced the same way: the start layout's
+cells in light grey, the macros in dark grey and the 420 cells that the
+ECO added in magenta, in one cluster north of the die's centre.
+``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote for run final-2; it is generated,
 and is written again by ``make signoff SIGNOFF_FLAGS=--record``.

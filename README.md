@@ -185,6 +185,11 @@ database, and `make signoff` builds and signs off both releases.
   `make signoff` runs release 1.0's sign-off and own checks, then the
   ECO's.
 
+<img src="runs/route_saturation.png" alt="Layout after the saturation ECO" width="480">
+
+The layout of run release-1.1 after the ECO: the 420 added cells in
+magenta, every cell of release 1.0's layout in light grey, where it was.
+
 Release 1.1 rests on run release-1.1: `make signoff THREADS=8` in a clean
 clone with an empty build folder, which built release 1.0's stages at
 `ece5099` and, from release 1.0's final layout on, ran at `0d6da48` with
@@ -255,6 +260,7 @@ Verilog, KLayout and Python 3, with the ASAP7 platform under `$FLOW_HOME`.
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | the flow to GDS with the ECO stage, the whole `signoff run` and the project's own scripts (`make own-checks`, from `flow/checks.mk`), then the same for the saturation ECO on that layout |
 | `make eco-saturation` | the saturation ECO of release 1.1 on release 1.0's layout, in `build/amalthea_ulbf_saturation/` |
+| `make eco-image` | draws the ECO's layout with its added cells into `build/amalthea_ulbf_saturation/reports/eco.png` |
 | `make views-saturation`, `make check-views-saturation`, `make compare-views-saturation` | the views of the ECO layout, their checks, and their outline, pins and port timing against release 1.0's views (`make compare-views-demo` shows the comparison failing on a moved pin) |
 | `make own-checks` | the project's own scripts on the layout after the ECO: scan shift, four-state reset, clock tree, SLVT share, register fanout and transform latency |
 | `make -f flow/checks.mk fanout-demo` | one of six `-demo` targets: builds a bad input for a script and passes only if the script fails on it |
