@@ -10,6 +10,8 @@ set eco_name $::env(ECO_NAME)
 read_db $build_dir/eco_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# The same as flow/place.tcl's; that script is an input of release 1.0's
+# frozen stages, so the procedure is not moved to a shared file.
 proc box_microns {box} {
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $::dbu}}]
 }
