@@ -21,8 +21,8 @@ antenna rules), and the project's own scripts pass: scan shift through all
 transform latency, with the floorplan check on its placed database. The
 block is signed off, and release 1.0 rests on this run (section Release).
 Release 1.1 changes one rule, the symmetric saturation of layer samples, as
-a functional ECO on that layout, and rests on run release-1.1 (section
-Release 1.1).
+a functional ECO on that layout, and rests on run release-1.1 (`ece5099`
+and `0d6da48`, section Release 1.1).
 
 ## Targets and results
 
@@ -90,14 +90,17 @@ Open, and the figures that are estimates:
   stage frees the net and starts again in a new session: three nets in run
   2, at up to 44 minutes a round (record "Saturation ECO", section Run 2).
 - Release 1.1's ECO passes its goal on rerouted nets by one net (1,063
-  against 1,064, runs saturation-clean and release-1.1). The stage's own
-  count is 1,029 (630 changed, 3 freed and 396 other nets), and the 34
-  between the two were not traced. The ECO's patch cuts cones only at
-  flops, so each sample gets a whole rounding incrementer (420 cells;
-  reusing internal nets of the start netlist by function was not tried). DRT-1231 is found only by routing, at
-  up to 44 minutes a round; the three nets that earlier runs found are
-  freed before the first round (`eco/saturation_route_freed.txt`), and a
-  new layout or a new ECO finds its own.
+  against 1,064, sign-off of runs saturation-clean, `e4f2a2d`, and
+  release-1.1, `0d6da48`). The route stage's own count in run release-1.1
+  is 1,029 (630 changed, 3 freed and 396 other nets), and the 34 between
+  the two were not traced. The ECO's patch cuts cones only at flops, so
+  each sample gets a whole rounding incrementer (420 cells in both runs;
+  reusing internal nets of the start netlist by function was not tried).
+  DRT-1231 is found only by routing, at up to 44 minutes a round (run 2,
+  `ac9869f`); the three nets that runs saturation-2 and saturation-clean
+  found are freed before the first round since `0d6da48`
+  (`eco/saturation_route_freed.txt`), and a new layout or a new ECO finds
+  its own.
 - Five mutants of sign-off's draw survive its bench, which stays at the
   ports, at LANES 4. The bench's internal checks and its `prb_count` run,
   which only the project's own RTL builds run, catch all five
@@ -187,7 +190,8 @@ database, and `make signoff` builds and signs off both releases.
 
 <img src="runs/route_saturation.png" alt="Layout after the saturation ECO" width="480">
 
-The layout of run release-1.1 after the ECO: the 420 added cells in
+The layout of run release-1.1 (`0d6da48`) after the ECO, drawn by `make
+eco-image` at `01c2d5d`: the 420 added cells in
 magenta, every cell of release 1.0's layout in light grey, where it was.
 
 Release 1.1 rests on run release-1.1: `make signoff THREADS=8` in a clean
@@ -228,8 +232,8 @@ On the 16 changed registers, sign-off's extracted slack is 46 to 73 ps
 below the ECO's own estimate from the incremental global route for setup
 at SS (mean 60 ps), and 3 to 19 ps above it for hold at SS: a changed path
 of the next ECO needs about 75 ps of setup slack at global route, or
-timing on extracted parasitics, before it is accepted (release-1.1,
-`flow/eco_slack_compare.py`; run 2 gave the same lines).
+timing on extracted parasitics, before it is accepted (release-1.1, `0d6da48`,
+`flow/eco_slack_compare.py`; run 2, `ac9869f`, gave the same lines).
 
 To build release 1.1 and its views from a clean checkout:
 
