@@ -98,7 +98,8 @@ value = "bench_prb_cycles * bench_lanes"
 max = 384
 
 # Outline, fixed at RTL freeze: 1.25:1 at 54% starting utilization of the
-# frozen netlist (die 211.302 x 169.020 um on the ASAP7 site grid)
+# frozen netlist, die 209.574 x 167.670 um on the ASAP7 site grid (35,139.3 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 35715
+min = 35139
+max = 35140
