@@ -301,15 +301,13 @@ one idle cycle, which allows at most one message per three cycles.
 own shift (testbench notes, section Own benches).
 
 After a ring reset a node drops every word until it has seen an idle cycle.
-It leaves reset at the 5th ``ring_clk`` edge after ``ring_rst_n`` rises, and
-passes on only words sampled after an idle cycle from the 6th edge on
-(interface document, section Figures set by the RTL). The master therefore
-keeps ``ring_in_valid`` low through the 6th edge, counted from the last
-instance to leave reset, and for one cycle more because the release is
-asynchronous. A
-message sent earlier is dropped at some node and never returns, and the
-master sends it again. No node further on can act on it with a hop count
-meant for another node.
+It counts an idle cycle that it samples at the 5th ``ring_clk`` edge after
+``ring_rst_n`` rises (interface document, section Figures set by the RTL), so
+the master keeps ``ring_in_valid`` low through that edge, counted from the
+last instance to leave reset, and for one cycle more because the release is
+asynchronous. A message sent earlier is dropped at some node and never
+returns, and the master sends it again. No node further on can act on it with
+a hop count meant for another node.
 
 Four instances on the ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,7 +12,9 @@ at the ports when requests meet.
 Ports
 -----
 
-Reset values hold while the reset of the port's clock domain is asserted.
+An output takes its reset value a few edges after the reset of its clock
+domain is asserted (section Figures set by the RTL), and from then on holds it
+while the reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +79,8 @@ Reset values hold while the reset of the port's clock domain is asserted.
      - 1
      - ``clk``
      - 0
-     - beat accepted, low while both window halves are full
+     - beat accepted, low once both window halves are closed and the port
+       holds two beats
    * - ``descriptor_tdata``
      - in
      - 128
@@ -310,9 +313,11 @@ descriptors arrived, less those that give no output.
 Figures set by the RTL
 ----------------------
 
-These figures follow from the pipeline depth of the RTL. Each rule is binding,
-and the cycle count is the one measured in RTL simulation, as recorded in the
-runs record of the first RTL (runs, RTL bring-up).
+These figures follow from the pipeline depth of the RTL, and each rule is
+binding. The cycle counts were measured in RTL simulation, and those of the
+first RTL are recorded in its runs record (runs, RTL bring-up). The bounds on
+an exchange were read from the synchronizers and held in RTL simulation at
+``clk`` periods from 0.941 to 25 ns.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +325,13 @@ runs record of the first RTL (runs, RTL bring-up).
    * - figure
      - rule
      - cycles
+   * - ``rst_n`` or ``ring_rst_n`` low to the reset values at the ports
+     - antenna and descriptor beats taken up to that edge are lost like those
+       held in the block, and ring words sampled from the 3rd ``ring_clk``
+       edge on are dropped
+     - ``layer_tvalid`` low at the 4th ``clk`` edge, ``antenna_tready`` and
+       ``descriptor_tready`` low at the 5th, and ``ring_out_valid`` low at
+       the 5th ``ring_clk`` edge
    * - ``rst_n`` high to ``antenna_tready`` and ``descriptor_tready`` high
      - both are low while the compute reset lasts and in the first cycle after
        ``rst_n`` rises, for a reset held at least 8 ``clk`` cycles
@@ -328,7 +340,8 @@ runs record of the first RTL (runs, RTL bring-up).
      - words are dropped and ``ring_out_valid`` is low until then, for a reset
        held at least 8 ``ring_clk`` cycles
      - the node leaves reset at the 5th ``ring_clk`` edge, and the first word
-       passed on is one sampled after an idle cycle from the 6th edge on
+       passed on is sampled at the 6th edge or later, after an idle cycle,
+       which may be the one sampled at the 5th edge
    * - transform latency
      - at most 15 ``clk`` cycles, the same for every RE (specification,
        Transform latency)
@@ -338,8 +351,14 @@ runs record of the first RTL (runs, RTL bring-up).
      - the readout of a PRB starts after all its words are written
      - 74 (one pass, 4 layers)
    * - one settings exchange
-     - request, acknowledge, and both back to 0
-     - 63.8 on average with ``ring_clk`` at 10 ns
+     - request, acknowledge, and both back to 0. A status read returns counts
+       taken at most 9 ``ring_clk`` plus 6 ``clk`` cycles before it. The
+       bounds take each synchronizer to capture a change at its first edge,
+       and a late capture adds one cycle of its clock.
+     - 63.8 on average with ``ring_clk`` at 10 ns, and at most 6 ``ring_clk``
+       plus 6 ``clk`` cycles at any clock ratio. After a compute reset the
+       first exchange starts 63 ``clk`` cycles after the ports leave reset,
+       at the 68th ``clk`` edge after ``rst_n`` rises.
 
 Where requests meet
 -------------------
@@ -362,7 +381,9 @@ rules drop it.
      - not done, also in a cycle in which the head is popped, and the
        descriptor waits at the port
    * - port full as well
-     - ``descriptor_tready`` is low, and no descriptor is lost
+     - ``descriptor_tready`` is low, and no descriptor is lost. The port holds
+       two descriptors beside the FIFO, so with no pop ``descriptor_tready``
+       falls after 66.
    * - pop of an empty FIFO
      - does not happen, and a PRB waits for its descriptor
 
@@ -382,8 +403,12 @@ A window half closes when its 8th PRB is complete, or when the other half is
 free, it holds at least one whole PRB and no PRB is partly written. The next
 beat starts the other half. ``antenna_tlast`` has no effect on the window: a
 short PRB ends at its tlast beat and takes its slot like any other PRB. If the
-other half is still being processed when a half is full, ``antenna_tready`` is
-low until it is released.
+other half is still being processed when a half is full, the port fills and
+``antenna_tready`` stays low until that half is released. For example, with no
+descriptors after a compute reset, back-to-back beats close the first half
+after one PRB, because the other half is free, and then fill the second half
+with 8 PRBs, so the port takes 9 PRBs and 2 beats before ``antenna_tready``
+falls.
 
 Shift write and PRB boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,7 +424,9 @@ Pairing errors
 
 The pairing rules (specification, Pairing and resynchronization) give these
 outcomes. A stream that discards drops its units up to and including the next
-one with tlast.
+one with tlast. It does not wait for the other stream, so while it discards
+the antenna port can take a beat in every cycle and the descriptor port a
+descriptor every two cycles, even when the other stream is empty.
 
 .. list-table::
    :header-rows: 1

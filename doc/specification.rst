@@ -5,7 +5,7 @@ Amalthea-ULBF is the uplink beam combiner of a 32T32R massive-MIMO radio unit.
 It takes one polarization of a 4x4 antenna panel after the per-antenna FFTs and
 forms up to 16 beamformed layers per PRB. Each layer is one of the 16 coarse
 beams of a 4x4 two-dimensional DFT, steered by a fine offset of 0 to 3
-sixteenths of a beam spacing in each dimension. The fine offset is applied
+quarters of a beam spacing in each dimension. The fine offset is applied
 before the DFT as a linear phase ramp across the panel, so one DFT pass serves
 every layer that shares an offset. A PRB uses at most two offsets and so at
 most two passes. The chip carries four instances, one per polarization on each
@@ -197,11 +197,12 @@ Pairing and resynchronization
 
 PRBs pair with descriptors by order. Both streams carry a symbol number, and
 both mark the end of a symbol with tlast. A PRB pairs with the descriptor at
-the head of the descriptor FIFO, and the pair is checked when both are
-present:
+the head of the descriptor FIFO, and rules 2 to 4 check the pair once both
+are present:
 
 1. If either stream is discarding, its head is dropped, and it stops
-   discarding after the unit that carries tlast.
+   discarding after the unit that carries tlast. A drop does not wait for
+   the other stream.
 2. If both streams are at a symbol start (the first unit after a tlast, or
    after the reset discard) and the symbol numbers differ, the stream whose
    symbol is older is discarded through its next tlast, and
@@ -236,15 +237,16 @@ Input beats are written into one half of the input window while the other
 half is being processed. A half holds 8 PRBs. It closes when its 8th PRB is
 complete, or earlier when the other half is free, it holds at least one whole
 PRB and no PRB is partly written. The next beat then starts the other half.
-When both halves are closed, ``antenna_tready`` is low. A half is released
-once its last PRB has been read for the last time.
+When both halves are closed, the antenna port fills and ``antenna_tready``
+falls (interface document, section Ports). A half is released once each of
+its PRBs has been read for the last time or has been found to give no output.
 
 The window is not closed by ``antenna_tlast``. Closing at every symbol end
 would leave a short half (a 273-PRB symbol ends with a half of one PRB), and
 the transform would then wait while the next half filled with 8 PRBs, about
-290 cycles per symbol. Closing on demand keeps the transform busy whenever a
-whole PRB is waiting, and still flushes the end of a symbol as soon as the
-transform is free.
+290 cycles per symbol. Closing on demand starts the transform on a half as
+soon as the other half is free and no PRB is partly written, and this also
+flushes the end of a symbol without waiting for more beats.
 
 Each half has two 256x128 SRAMs, striped by row parity. Row q = 48*slot +
 4*r + m of a half (slot 0 to 7, RE r, row m) is in SRAM ``q mod 2`` at address
@@ -433,7 +435,7 @@ cycle. Word 0 is a header and word 1 the data.
      - register address
    * - [9:8]
      - reserved
-     -
+     - ignored, and passed on unchanged
    * - [10]
      - write
      - 1 for a write, 0 for a read
