@@ -2,9 +2,9 @@
 // buffer, drop every beat up to the first tlast after reset, and write each
 // further beat as one row into the filling half of the input window. Beats are
 // counted into PRBs of 48 and PRBs into halves of 8. A half closes when it is
-// full, or earlier at a PRB boundary once the other half is free, so the
-// transform never waits on a whole PRB. Every finished PRB leaves a record for
-// the sequencer in a queue.
+// full, or earlier at a PRB boundary once the other half is free, so the end
+// of a symbol is not held back waiting for more beats. Every finished PRB
+// leaves a record for the sequencer in a queue.
 module ulbf_antenna_input (
     input  wire         clk,
     input  wire         reset,
