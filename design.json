@@ -74,7 +74,7 @@
     "plusargs": [
       "+test=directed +cases=arithmetic,saturation",
       "+test=directed +cases=windows",
-      "+test=rate +cases=one_offset_rate",
+      "+test=rate +cases=one_offset_rate_1,one_offset_rate_12,one_offset_rate_13,one_offset_rate_14,one_offset_rate_15,one_offset_rate",
       "+test=stalls +cases=windows,layer_maps +seed=1",
       "+test=stalls +cases=pairing,malformed_short,arithmetic +seed=2",
       "+test=compute_reset +cases=reset_traffic",

@@ -8,6 +8,7 @@ import random
 import sys
 from collections import Counter
 from dataclasses import dataclass
+from functools import partial
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -293,6 +294,23 @@ def one_offset_rate_case():
     return case
 
 
+def one_offset_layers_case(layer_count):
+    # 144 PRBs leave the rate window more than 64 PRBs at 13 layers and up,
+    # where about 30 PRBs are still in the block when the last antenna beat
+    # is taken
+    case = Case(f"one_offset_rate_{layer_count}", seed=100 + layer_count, shift=4)
+    rng = case.random
+    case.preamble()
+    for symbol in range(2, 11):
+        layouts = []
+        for _ in range(16):
+            layout = case.random_layout(layer_count, False)
+            layout.layers = [(beam, 0) for beam in rng.sample(range(16), layer_count)]
+            layouts.append(layout)
+        case.add_symbol(symbol, 16, layouts=layouts)
+    return case
+
+
 def workload_case():
     case = Case("workload", seed=4, shift=3)
     case.sigma = 4000
@@ -503,9 +521,13 @@ def saturation_case():
     return case
 
 
+# one_offset_rate holds the 16-layer PRBs
+RATE_LAYER_COUNTS = (1, 12, 13, 14, 15)
+
 CASE_BUILDERS = [arithmetic_case, windows_case, one_offset_rate_case, workload_case,
                  pairing_case, malformed_short_case, reset_traffic_case, layer_maps_case,
                  short_bursts_case, saturation_case]
+CASE_BUILDERS += [partial(one_offset_layers_case, layer_count) for layer_count in RATE_LAYER_COUNTS]
 
 
 # Output

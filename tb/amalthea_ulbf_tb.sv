@@ -24,8 +24,10 @@ module amalthea_ulbf_tb;
     // Ring cycles we allow for two settings exchanges to complete
     localparam int EXCHANGE_WAIT = 40;
 
-    // Slack on the port-limited rate of one-offset PRBs, in cycles per PRB
-    localparam int RATE_TOLERANCE = 2;
+    // First PRB of the one-offset rate window, after the window halves have
+    // grown to 8 PRBs, and the fewest PRBs it may span, four rounds of 16
+    localparam int RATE_FIRST = 32;
+    localparam int RATE_PRBS = 64;
 
     // Status registers
     localparam logic [7:0] SHIFT_ADDRESS = 8'h00;
@@ -502,6 +504,7 @@ module amalthea_ulbf_tb;
 
     int cycle = 0;
     int antenna_last_cycle = 0;
+    int antenna_cycle [ANTENNA_DEPTH];
     int reset_low_cycles = 0;
     bit checks_on = 1'b0;
 
@@ -770,6 +773,8 @@ module amalthea_ulbf_tb;
             if (resume_pending && antenna_resume < 0)
                 antenna_resume = antenna_next;
             antenna_last_cycle = cycle;
+            if (antenna_next < ANTENNA_DEPTH)
+                antenna_cycle[antenna_next] = cycle;
             antenna_next++;
             antenna_offer = 1'b0;
         end
@@ -1153,7 +1158,7 @@ module amalthea_ulbf_tb;
     endtask
 
     // One case from a compute reset, its shift written before traffic
-    task automatic run_case(input string name, input bit reset_first);
+    task automatic start_case(input string name, input bit reset_first);
         load_case(name);
         prepare_case();
         phase = "setup";
@@ -1161,6 +1166,10 @@ module amalthea_ulbf_tb;
         wait_exchange();
         if (reset_first)
             pulse_compute_reset();
+    endtask
+
+    task automatic run_case(input string name, input bit reset_first);
+        start_case(name, reset_first);
         play_case();
         check_counts();
     endtask
@@ -1174,10 +1183,9 @@ module amalthea_ulbf_tb;
         ring_drain();
     endtask
 
-    // Several cases in turn
-    task automatic run_directed();
-        string names [$];
+    function automatic void case_names(output string names [$]);
         string name = "";
+        names.delete();
         for (int i = 0; i <= case_list.len(); i++)
             if (i == case_list.len() || case_list[i] == ",") begin
                 if (name.len() > 0)
@@ -1187,6 +1195,12 @@ module amalthea_ulbf_tb;
                 name = {name, string'(case_list[i])};
         if (names.size() == 0)
             fail("no case given with +cases=");
+    endfunction
+
+    // Several cases in turn
+    task automatic run_directed();
+        string names [$];
+        case_names(names);
         foreach (names[i])
             run_case(names[i], i > 0);
     endtask
@@ -1205,26 +1219,147 @@ module amalthea_ulbf_tb;
         return text;
     endfunction
 
-    // The stated rate is the steady state. The transform runs ahead of the
-    // output until the 21 output slots are full, after about 85 PRBs at
-    // LANES 4, and only then does the output pace it, so we measure from the
-    // 101st PRB to the last one that ends before the last antenna beat is
-    // taken. After that the output buffer drains at 3L cycles per PRB.
-    task automatic run_rate();
-        real measured;
-        real expected;
-        int first = 100;
+    // One-offset PRBs of L layers need 192/LANES cycles in the transform, 48
+    // at the input port and 12 + 3L at each output SRAM. Where the transform
+    // and the input port both need exactly 48 and the output no more, every
+    // window swap costs a few cycles, and such PRBs run at 775 cycles per 16.
+    function automatic real transform_cycles();
+        return 192.0 / lanes;
+    endfunction
+
+    function automatic real output_cycles(int layer_count);
+        return 12.0 + 3.0 * layer_count;
+    endfunction
+
+    function automatic bit output_limited(int layer_count);
+        return output_cycles(layer_count) > transform_cycles() && output_cycles(layer_count) > 48.0;
+    endfunction
+
+    function automatic real one_offset_cycles(int layer_count);
+        if (output_limited(layer_count))
+            return output_cycles(layer_count);
+        if (transform_cycles() == 48.0)
+            return 775.0 / 16.0;
+        return transform_cycles() > 48.0 ? transform_cycles() : 48.0;
+    endfunction
+
+    // Until the 21 output slots are full, the transform's writes hold the
+    // output back to about 4L cycles per PRB, and at 13 layers the slots are
+    // still not full after 270 PRBs. Where the output limits the rate we
+    // therefore hold layer_tready low until the input has stalled for 200
+    // cycles, which only a full output buffer makes it do.
+    task automatic fill_output();
+        int stalled = 0;
+        layer_hold = 1'b1;
+        while (stalled < 200) begin
+            @(posedge clk);
+            stalled = antenna_tvalid && !antenna_tready ? stalled + 1 : 0;
+        end
+        layer_hold = 1'b0;
+    endtask
+
+    // Mean cycles per PRB from ends[first] to ends[last], and the spread of
+    // the ends in between about the line that joins those two, per PRB
+    function automatic void fit_line(input int ends [PRB_DEPTH], input int first, input int last,
+                                     output real mean, output real spread);
+        real deviation;
+        real lowest = 0.0;
+        real highest = 0.0;
+        mean = real'(ends[last] - ends[first]) / (last - first);
+        for (int k = first; k <= last; k++) begin
+            deviation = ends[k] - ends[first] - mean * (k - first);
+            if (deviation < lowest)
+                lowest = deviation;
+            if (deviation > highest)
+                highest = deviation;
+        end
+        spread = (highest - lowest) / (last - first);
+    endfunction
+
+    // The window runs from PRB RATE_FIRST to the last PRB that ends before
+    // the last antenna beat is taken, since later PRBs only drain the output
+    // buffer. The input PRBs completed inside it must keep the same pace,
+    // or the block is not in steady state. Either end of the window can sit
+    // anywhere in the spread of PRB ends about the steady line, so that
+    // spread per PRB is as far as the window can move the mean.
+    task automatic measure_rate(input int layer_count);
+        int first = RATE_FIRST;
         int last = first;
-        run_directed();
+        int input_end [PRB_DEPTH];
+        int input_prbs = 0;
+        int input_first = -1;
+        int input_last = -1;
+        int beat = antenna_symbol_start[1] + 47;
+        real measured;
+        real tolerance;
+        real input_measured;
+        real input_tolerance;
+        real expected = one_offset_cycles(layer_count);
+        string filled = "";
+
         while (last + 1 < outputs_seen && prb_end_cycle[last + 1] < antenna_last_cycle)
             last++;
-        measured = rate(first, last);
-        expected = 192.0 / lanes > 60.0 ? 192.0 / lanes : 60.0;
-        $display("one-offset 16-layer PRBs %0d to %0d: %0.2f cycles each, %0.2f expected", first, last,
-                 measured, expected);
-        if (measured > expected + RATE_TOLERANCE || measured < expected - RATE_TOLERANCE) begin
+        if (last - first < RATE_PRBS) begin
+            fail($sformatf("PRBs %0d to %0d are too few to measure a rate", first, last));
+            return;
+        end
+        for (int k = 0; k < prb_total; k++)
+            if (prb_length[k] != 3 * layer_count) begin
+                fail($sformatf("PRB %0d has %0d layers, not %0d", k, prb_length[k] / 3, layer_count));
+                return;
+            end
+        fit_line(prb_end_cycle, first, last, measured, tolerance);
+
+        // Input PRBs completed inside the window
+        while (beat < antenna_count && input_prbs < PRB_DEPTH) begin
+            input_end[input_prbs] = antenna_cycle[beat];
+            if (input_first < 0 && antenna_cycle[beat] >= prb_end_cycle[first])
+                input_first = input_prbs;
+            if (antenna_cycle[beat] <= prb_end_cycle[last])
+                input_last = input_prbs;
+            input_prbs++;
+            beat += 48;
+        end
+        if (input_first < 0 || input_last - input_first < 16) begin
+            fail($sformatf("too few input PRBs completed inside output PRBs %0d to %0d", first, last));
+            return;
+        end
+        fit_line(input_end, input_first, input_last, input_measured, input_tolerance);
+
+        $display("one-offset %0d-layer PRBs %0d to %0d: %0.4f cycles each, %0.4f expected, tolerance %0.4f",
+                 layer_count, first, last, measured, expected, tolerance);
+        if (output_limited(layer_count))
+            filled = ", output filled first";
+        $display("  input PRBs %0d to %0d: %0.4f cycles each, tolerance %0.4f%s", input_first, input_last,
+                 input_measured, input_tolerance, filled);
+        if (input_measured > measured + tolerance + input_tolerance
+            || input_measured < measured - tolerance - input_tolerance) begin
+            fail($sformatf("input PRBs take %0.4f cycles and output PRBs %0.4f, not a steady state",
+                           input_measured, measured));
+            return;
+        end
+        if (measured > expected + tolerance || measured < expected - tolerance) begin
             $display("cycles between PRB ends:%s", spacing(first, last));
-            fail($sformatf("one-offset PRBs take %0.2f cycles, not %0.2f", measured, expected));
+            fail($sformatf("one-offset %0d-layer PRBs take %0.4f cycles, not %0.4f", layer_count, measured,
+                           expected));
+        end
+    endtask
+
+    // Each case from a compute reset, measured before the next
+    task automatic run_rate();
+        string names [$];
+        int layer_count;
+        case_names(names);
+        foreach (names[i]) begin
+            start_case(names[i], i > 0);
+            layer_count = prb_length[0] / 3;
+            if (output_limited(layer_count))
+                fork
+                    fill_output();
+                join_none
+            play_case();
+            check_counts();
+            measure_rate(layer_count);
         end
     endtask
 
