@@ -49,10 +49,11 @@ block specification holds the fixes. No requirement was eased.
      - Back-to-back one-offset PRBs of 16 layers need 12 writes and 48 reads
        per output SRAM, which is 60 port cycles for a 48-cycle PRB.
      - medium
-     - None to the design. The specification states the limit
-       max(48, 12 + 3L) for one-offset PRBs. The load requirement is for
-       two-offset PRBs, and 60 port cycles fit in their 96.
-     - bench run ``+test=rate +cases=one_offset_rate``
+     - None to the design. The specification states the rate of one-offset
+       PRBs (section Throughput). The load requirement is for two-offset
+       PRBs, and 60 port cycles fit in their 96.
+     - bench run ``+test=rate`` (1, 12 and 13 to 16 layers) and
+       ``tests/run_lanes.sh``
    * - O5
      - Writing the words of an RE in order puts its last layer sample at cycle
        9 for 1 to 4 layers and at cycle 12 for 13 to 16, so the latency that

@@ -367,11 +367,24 @@ leaves as at most 3 x 16 = 48 output beats in its 96 cycles. The goal is
 checked per lane: the cycles per two-offset PRB in the testbench workload,
 times LANES, must not exceed 384.
 
-Back-to-back one-offset PRBs are limited by the output SRAM ports. Each SRAM
-takes 12 writes and 3L reads per PRB of L layers, so such PRBs run at
-max(48, 12 + 3L) cycles at LANES = 4, which is 60 cycles at 16 layers. The
-throughput requirement concerns two-offset PRBs, which at LANES = 4 take 96
-cycles, so 60 port cycles fit.
+A one-offset PRB of L layers needs 48 cycles at the antenna port (one beat a
+cycle), 192/LANES cycles in the transform and 12 + 3L cycles at each output
+SRAM, which takes 12 writes and 3L reads per PRB. Back-to-back one-offset
+PRBs run at the largest of the three, so at LANES = 4 they run at
+max(48, 12 + 3L) cycles, which is 60 cycles at 16 layers. Where the input
+port and the transform both need 48 cycles per PRB, as for one-offset PRBs of
+up to 12 layers at LANES = 4, each window swap costs a few cycles, so such
+PRBs run at 775 cycles per 16 PRBs (48.44), and a burst from idle loses
+about 360 cycles more while the halves grow to 8 PRBs. At LANES 5 and 6 the
+transform is faster than the antenna port, and PRBs of up to 12 layers run
+at exactly 48 cycles. The throughput requirement concerns two-offset PRBs,
+which at LANES = 4 take 96 cycles, so 60 port cycles fit.
+
+These are steady-state rates. Where the output SRAMs set the rate, the steady
+state is reached once all 21 output slots are full. Until then the transform
+writes each PRB as it arrives, and its writes, which have priority, leave
+each SRAM 36 of every 48 cycles for reads, so PRBs leave at about 4L cycles
+each.
 
 Memories
 --------
