@@ -329,6 +329,9 @@ Records of the runs that decided something:
   the tries at routing the changed nets alone, runs 2, saturation-clean
   and release-1.1, and the slack estimate of the changed registers
   against sign-off's.
+- ``2026-12-24-one-offset-rate.rst``: the rate run at 1, 12 and 13 to 16
+  layers, why the block takes 775 cycles per 16 one-offset PRBs at up to
+  12 layers at LANES 4, and the figures at LANES 3 to 6.
 
 ``place.png`` is the placed layout of place-4, and ``route.png`` the routed
 layout of run final-2, as the finish stage draws it

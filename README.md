@@ -37,7 +37,7 @@ extracted parasitics.
 | setup at SS | 941 ps (1.0625 GHz), 28 ps uncertainty, 5% OCV | WNS +53.5 ps, TNS 0 in `func`; +774.2 ps in `shift` | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
 | hold at every corner | no endpoint below 0 | +22.7 ps at SS, +9.4 at TT, +2.2 at FF in `func`; +5.0, +7.7 and +2.2 in `shift` | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
 | throughput | cycles x LANES per two-offset PRB at most 384 | 96 x 4 = 384 | final-2 (`85624a7`, ECO `9e32fbc`), sign-off bench |
-| one-offset rate, 16 layers | max(48, 12 + 3L) = 60 cycles | 60.00 | bench `+test=rate`, `5a6c652` |
+| one-offset rate | max(48, 12 + 3L) cycles at LANES 4, and 775/16 = 48.44 where the antenna port and the transform both need 48 (up to 12 layers) | 48.41 at 1 layer and 48.42 at 12 layers (tolerance 0.11 and 0.09 cycles), 51.00, 54.00, 57.00 and 60.00 at 13 to 16 layers | bench `+test=rate`, `bb52ad2`, sign-off `--only lock,design,bench` |
 | transform latency | at most 15 cycles, the same for every RE | 13 cycles for every RE at 1, 5 and 16 layers, on the routed netlist and the RTL | final-2 (`85624a7`, ECO `9e32fbc`), `make own-checks` |
 | placed cells | about 50,000 | 46,462 standard cells without taps, 2,278 of them hold delay cells (50,644 with 4,172 taps and 10 macros) | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
 | starting utilization | 54% | 53.96% | final-2 (`85624a7`), floorplan report; `make check-floorplan` passes |
@@ -62,7 +62,8 @@ run final-2.
 Closed: the specification and interface, the reference model and its cases,
 the RTL of every unit at LANES 3 to 6, frozen at `e6491a6` at LANES 4 with
 one change since for a reason from a report (`00e9ce6`, a third copy of the
-input half register for the fanout limit), the testbench and its internal
+input half register for the fanout limit) and one comment (`de45f25`, which
+leaves the synthesized netlist byte for byte the same), the testbench and its internal
 checks, coverage and mutants in CI, the constraints for `func` and `shift`,
 the flow from synthesis through the ECO to GDS with a fixed outline, and the
 hand-off views with their checks. The tree stage gives every SRAM clock pin
