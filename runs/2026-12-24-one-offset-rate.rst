@@ -122,12 +122,18 @@ The rate run simulates 63 us against 13 us before. In sign-off's bench it
 takes 1.6 s, and all twelve runs take 8.45 s of RTL simulation against 6.10
 s before, on the same machine.
 
-Not run
--------
+Other checks and what was not run
+---------------------------------
 
-Coverage, mutants and the gate-level runs were not run on this bench
-outside CI and the sign-off of run rel22 (README, section Release). The
-tolerance is taken from the spread of the measured PRB ends, so a block
+CI's clean clone of ``bb52ad2`` passed "10 passed, 0 failed" in 2,435 s,
+with coverage at 99.3% of lines and 95.1% of branches and mutants at 29 of
+30 and 16 of 20, as before. ``signoff run --only gatesim`` at ``6543d1b`` on the
+synthesized netlist (the same bytes as that of ``9c3c7c4``) passed every
+run, the new rate run included, from three random starts and from all ones
+in 184 s. The final netlist's gate-level runs need a routed layout, which is
+left to the next whole sign-off.
+
+The tolerance is taken from the spread of the measured PRB ends, so a block
 whose PRB ends swing widely would get a wider bound. The burst loss from
 idle (about 360 cycles while the halves grow) is not checked, since the
 window starts after it.

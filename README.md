@@ -108,6 +108,15 @@ Open, and the figures that are estimates:
   (`python3 tests/check_demos.py` at `3fd9b53`), but sign-off's figure
   stays 29 of 30 and 16 of 20 (final-2, `85624a7` with ECO `9e32fbc`). The [testbench notes](tb/README.rst) give the
   details.
+- The one-offset rate run takes its tolerance from the spread of the PRB
+  ends that it measures (0 to 0.11 cycles at LANES 4), so a block whose PRB
+  ends swung widely would get a wider bound, and it does not check the
+  cycles lost in a burst from idle (record "One-offset rate at every layer
+  count"). The reference model applies pairing rule 1 only while both
+  streams hold a unit, where the RTL drops a discarding stream's head
+  without waiting. A drop gives no output, so the expected files are the
+  same, but the model is not a guide to when a discarding port's tready
+  falls.
 - LANES stays at 4. At LANES 3 the same flow ends with 45,862 standard
   cells on the routed layout (run lanes3, `85624a7` with `LANES=3`) against
   46,462 at LANES 4 (final-2), so it comes no
