@@ -301,6 +301,18 @@ otherwise.
      - 0
      - 46,844 placed
      - 19,788, 59%
+   * - rel22
+     - clean clone: release 1.0's stages at ``9c3c7c4`` from an empty build
+       folder, sign-off at ``3f9760f``
+     - ``make signoff-release-1.0 SIGNOFF_FLAGS=--release`` with the
+       outline goal of 35,139 to 35,140 um2 (29 passed) and own scripts
+     - +53.5 (sign-off, SS)
+     - 0.0
+     - +2.2 / 0.0 (sign-off, FF)
+     - 0
+     - 0
+     - 50,644
+     - 19,746, 59%
 
 Records of the runs that decided something:
 
@@ -329,6 +341,9 @@ Records of the runs that decided something:
   the tries at routing the changed nets alone, runs 2, saturation-clean
   and release-1.1, and the slack estimate of the changed registers
   against sign-off's.
+- ``2026-12-24-rel22.rst``: release 1.0's layout rebuilt from an empty
+  folder on a new machine and signed off with the outline held from both
+  sides and the new rate run.
 - ``2026-12-24-one-offset-rate.rst``: the rate run at 1, 12 and 13 to 16
   layers, why the block takes 775 cycles per 16 one-offset PRBs at up to
   12 layers at LANES 4, and the figures at LANES 3 to 6.

@@ -41,7 +41,7 @@ extracted parasitics.
 | transform latency | at most 15 cycles, the same for every RE | 13 cycles for every RE at 1, 5 and 16 layers, on the routed netlist and the RTL | final-2 (`85624a7`, ECO `9e32fbc`), `make own-checks` |
 | placed cells | about 50,000 | 46,462 standard cells without taps, 2,278 of them hold delay cells (50,644 with 4,172 taps and 10 macros) | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
 | starting utilization | 54% | 53.96% | final-2 (`85624a7`), floorplan report; `make check-floorplan` passes |
-| outline | 1.25:1, fixed at RTL freeze: die 209.574 x 167.670 um, 35,139 to 35,140 um2 | die 209.574 x 167.670 um (1.2499:1), 35,139.3 um2, fixed in the flow settings | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
+| outline | 1.25:1, fixed at RTL freeze: die 209.574 x 167.670 um, 35,139 to 35,140 um2 | die 209.574 x 167.670 um (1.2499:1), 35,139.3 um2, fixed in the flow settings | final-2 (`85624a7`, ECO `9e32fbc`), sign-off; rel22 (`9c3c7c4`, sign-off at `3f9760f` with these bounds) |
 | SLVT share | at most 28% | 3.93% | final-2 (`85624a7`, ECO `9e32fbc`), `make own-checks` |
 | clock insertion and skew | 350 ps, 80 ps | `clk` 252.2 to 312.4 ps, skew 60.2 ps at SS; 167.8 to 221.3 ps, skew 53.5 ps at FF, over every register and SRAM clock pin; `ring_clk` skew 6.7 and 8.1 ps | final-2 (`85624a7`, ECO `9e32fbc`), `make own-checks` |
 | clock slew | 60 ps at TT | at most 50.7 ps | final-2 (`85624a7`, ECO `9e32fbc`), sign-off |
@@ -154,7 +154,11 @@ pending list empty, `signoff run signoff/amalthea_ulbf.toml --release` at
 frozen, antenna, rebuilt, levels, faults` (its `record` check finds the
 run's figures within tolerance of `runs/signoff.csv`), and the views that `make views` wrote pass `make
 check-views`. Commits after `9e32fbc` change no input of a flow stage, so
-`make signoff` at `v1.0` rebuilds the same layout.
+`make signoff` at `v1.0` rebuilds the same layout. Run rel22 rebuilt it
+from an empty folder at `9c3c7c4` on another machine, and its sign-off at
+`3f9760f`, with the outline held to 35,139 to 35,140 um2 and the six rate
+cases, ends in `SIGNOFF PASS amalthea_ulbf: 29 passed` with the same
+figures, and the own scripts pass (record "Run rel22").
 
 To build and check the views of a release from a clean checkout:
 
