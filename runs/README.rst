@@ -341,6 +341,9 @@ Records of the runs that decided something:
   the tries at routing the changed nets alone, runs 2, saturation-clean
   and release-1.1, and the slack estimate of the changed registers
   against sign-off's.
+- ``2026-12-24-interface-probe.rst``: the reset, port depth, ring and
+  settings exchange figures of the interface document, read from the RTL
+  and checked with a probe testbench.
 - ``2026-12-24-rel22.rst``: release 1.0's layout rebuilt from an empty
   folder on a new machine and signed off with the outline held from both
   sides and the new rate run.

@@ -63,7 +63,8 @@ Closed: the specification and interface, the reference model and its cases,
 the RTL of every unit at LANES 3 to 6, frozen at `e6491a6` at LANES 4 with
 one change since for a reason from a report (`00e9ce6`, a third copy of the
 input half register for the fanout limit) and one comment (`de45f25`, which
-leaves the synthesized netlist byte for byte the same), the testbench and its internal
+leaves the synthesized netlist byte for byte the same: run rel22, synthesis
+at `3f9760f` against `9c3c7c4`), the testbench and its internal
 checks, coverage and mutants in CI, the constraints for `func` and `shift`,
 the flow from synthesis through the ECO to GDS with a fixed outline, and the
 hand-off views with their checks. The tree stage gives every SRAM clock pin
@@ -109,7 +110,8 @@ Open, and the figures that are estimates:
   stays 29 of 30 and 16 of 20 (final-2, `85624a7` with ECO `9e32fbc`). The [testbench notes](tb/README.rst) give the
   details.
 - The one-offset rate run takes its tolerance from the spread of the PRB
-  ends that it measures (0 to 0.11 cycles at LANES 4), so a block whose PRB
+  ends that it measures (0 to 0.11 cycles at LANES 4, sign-off bench at
+  `bb52ad2`), so a block whose PRB
   ends swung widely would get a wider bound, and it does not check the
   cycles lost in a burst from idle (record "One-offset rate at every layer
   count"). The reference model applies pairing rule 1 only while both
